@@ -1,0 +1,69 @@
+========================
+Sherman-FRED plan review
+========================
+
+1 Findings
+==========
+
+The plan was worked through with concrete cases before the RTL was written.
+Each finding below gives the failing case, its severity, the fix that the
+specification now carries (or the reason for none), and the testbench run or
+flow run that covers it. Runs named ``+test=...`` are runs of the top-level
+testbench.
+
+.. table:: Findings and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   R1   serious   A long run of one tile refills its head with     A record of the same slot as the entry ahead  Pipeline model (one long run), ``+test=long_run``
+                  a staging read and then a lookup, so a           inherits its copy. Head buffers of 3 entries  (1,024 quads at one per cycle),
+                  backlogged queue releases 2 records in 3 cycles  with the prefetch from registered state.      ``+test=workload``
+                  (about 2.7 quads per cycle on the workload).
+   R2   serious   A quad loads with count 0 from its lookup and    Every insert and retire updates every copy    Pipeline model (lookup in flight),
+                  its ticket is inserted one cycle later. The      and every lookup in flight of its slot, and   ``+test=ticket_race`` (ticket 3 cycles
+                  copy stays stale, the marker behind it never     pointer and count are taken with the word.    before to 3 cycles after the head load)
+                  leaves, and the block hangs.
+   R3   serious   Tickets issued primitive by primitive over more  The interface rules fix the ticket order      ``+test=workload``, ``+test=shared_slot``
+                  tiles than slots fill a slot with two tiles, and (batches tile by tile in walk order). The    (figure listed, no target)
+                  one layer waits for another by tens of thousands slot fold gives distinct slots within a
+                  of cycles (about 1 quad per cycle).              16 by 8 tile window.
+   R4   serious   A source stalled in mid-run falls onto another   Round robin at the granularity of a tile run  ``+test=workload`` (all sources start together,
+                  source's die, and with per-record round robin    in the crossbar.                              source 1 stalls for 700 cycles, at least 3.6)
+                  both stay locked at half rate (about 2.1).
+   R5   serious   The table is rewritten while a tile has its      A table write is accepted only while          ``+test=registers`` (mid-tile rewrite gets
+                  ticket at one die and half its quads sent. The   STATUS.IDLE is set, else ERROR.               ERROR and changes nothing, a rewrite after
+                  rest goes to another die, which has no ticket.                                                 draining takes effect)
+   R6   serious   A core reset alone in mid-traffic strands runs,  ``rst_core_n`` is asserted with the resets of ``+test=core_reset`` (sources, ticket source
+                  tickets and credits, and late credits wrap the   the sources, the ticket source and the        and adapters reset with the block; no flit
+                  counter.                                         adapters. Minimum length stated. The credit   lost or doubled; access in the first cycle
+                                                                   counter saturates and counts over-returns.    after), ``+test=credits``
+   R7   serious   Two rows of macros leave 46.8 um for logic that  One row of sixteen staging macros along the   Trial placement, with the CI floorplan check
+                  needs about 7,300 um2, 75% of the band before    north, scoreboard macros in the release       reporting the density of each release region
+                  clock tree and repair.                           regions, 100 um2 kept free in each.
+   R8   minor     scan_out held to 830 ps in func against the      The scan port budget applies in mode scan.    Sign-off timing (func setup at SS, scan
+                  889 ps core clock leaves 32 ps, less than a      The func SDC gives the scan ports a false     port budgets)
+                  flop's clock-to-output.                          path with its reason.
+   R9   minor     The outline was sized from the macros' Liberty   The outline is sized from LEF areas plus      CI floorplan check (utilization at the
+                  area, 275 instead of 281 um2 each.               taps.                                         floorplan)
+   R10  none      The cell ceiling of 100,000 was called too       Rejected. It is a ceiling on the netlist.     Cell count of the first synthesis in runs/
+                  loose.                                           The target of about 50,000 is set through
+                                                                   RESIDENT_TILES.
+   R11  none      The asynchronous resets have no crossing entry   Rejected for the limits. The configuration    Sign-off crossings on the netlist
+                  in the limits.                                   lists the resets as "reset", the handshake
+                                                                   as "synchroniser" and the held data as
+                                                                   "qualified".
+   R12  none      Clock insertion was said to use up the qout      Rejected. Port budgets count from the mean    Sign-off timing and clock checks after the
+                  budget.                                          clock arrival, so only skew at the port       tree
+                                                                   registers enters.
+   C1   serious   Source 0 draws primitives 0 and 4, both over     Interface rule 4: each source sends its runs  Protocol model (rule dropped shows the hang),
+                  tiles A and B, which share a slot. Batches of    in ticket order, and a batch holds at most    ``+test=shared_slot`` (legal form: batches of
+                  eight give tickets A0, A4, B0, B4, but source 0  one primitive per source. The claim that      four, completes)
+                  sends A0, B0, A4, B4. After A0 retires, the      order across tiles is free was narrowed.
+                  oldest ticket is A4 behind B0, and the slot
+                  hangs.
+   C2   serious   Tiles A and B share a slot, primitive 4 is       Interface rule 3: all runs of one primitive   Protocol model (rule dropped shows the early
+                  split over sources 0 (A) and 1 (B), ring A4,     come from one source. A stored tile tag per   retire), ``+test=shared_slot`` (legal form:
+                  A5, B4. B4 matches ticket A4 by sequence and     ticket was not added, because it would cost   primitive 4 on one source, completes in
+                  retires it while A4's run is still in flight.    24 bits a lane in a 64-bit word.              ticket order)
+   ==== ========= ================================================ ============================================= ==============================================

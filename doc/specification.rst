@@ -1,0 +1,288 @@
+=====================================
+Sherman-FRED fragment redistributor
+=====================================
+
+1 Design
+========
+
+Sherman-FRED sits on the raster die of a multi-die GPU, between four fine
+rasterizers (sources 0 to 3) and four die-to-die adapters (destinations 0 to
+3). It switches 128-bit quad records through a 4x4 crossbar into a staging
+queue per source at each destination, and it releases each queue head only
+when the head's primitive is the oldest ticketed primitive of its tile. The
+ports, formats, registers and the rules that sources must keep are given in
+the interface datasheet. This document gives the implementation: the units,
+the pipeline, the memories, the clocking, the floorplan and the sizes and
+margins from which they were chosen.
+
+The block is built flat in ASAP7 at 1.125 GHz. Two sign-off levels exist.
+``fred`` is the design as frozen, and ``fred_eco`` adds the release throttle
+as an ECO on the routed ``fred`` database.
+
+2 Units
+=======
+
+The RTL has one module per file. The units and their copies are listed below.
+
+.. table:: Units
+
+   ================ ====== ============================================================
+   Module           Copies Function
+   ================ ====== ============================================================
+   fred             1      top, reset synchronizers and fan-out, unit wiring
+   fred_ingress     4      2-entry skid buffer, table lookup, request register
+   fred_xbar        1      run-granular round robin per destination, 4:1 record select
+   fred_stage       4      write register, four 64-record queues in two macro pairs,
+                           pointers, prefetch reads
+   fred_board       4      ticket macro, slot pointer and count registers, insert,
+                           retire, lookup with forwarding
+   fred_release     4      3-entry head buffers with ticket copies, sequence compare,
+                           4-way round robin, pop, retire
+   fred_egress      4      egress register, credit register and counter
+   fred_ticket      1      ticket skid buffer, table lookup, broadcast register
+   fred_ahb         1      AHB-Lite slave (clk_fabric)
+   fred_bridge      1      four-phase request and acknowledge between the clocks
+   fred_regs        1      CTRL, STATUS, interleave table, counters
+   fred_sram_1r1w   20     wrapper of the 128x64 one-read one-write macro
+   fred_clock_gate  many   wrapper of the integrated clock gate ICGx1
+   fred_sync        many   two-stage synchronizer
+   ================ ====== ============================================================
+
+The macro is ``fakeregfile_128x64`` (128 words of 64 bits, separate read and
+write ports, bit write mask, enables active high, both ports on clk_core). The
+project keeps its own simulation model of it, because the kit's model has
+other ports. A read of the word written at the same edge returns unknown data
+in that model, and no function uses it: the scoreboard forwards the write.
+
+3 Pipeline
+==========
+
+The path of a record without contention is given below, by clk_core edge after
+the ingress transfer at edge 0.
+
+.. table:: Register stages of an idle record
+
+   ===== ============================================ ==========================
+   Edge  Stage                                        Where
+   ===== ============================================ ==========================
+   0     record in the skid buffer                    south band
+   1     request register, destination looked up      south band
+   2     write register at the destination            pair channel
+   3     staging macro write                          staging macros
+   4     staging macro read of the queue head         staging macros
+   5     head buffer load, scoreboard lookup read     release region
+   6     ticket copy delivered                        release region
+   7     egress register, ``qout{d}_valid`` high      north band
+   ===== ============================================ ==========================
+
+The slot of a queued record is known only once the staging read returns it, so
+the lookup is issued from the read data in the cycle before edge 5 and its
+result arrives at edge 6. The idle latency is therefore 7 cycles against the
+limit of 8. A record whose slot equals that of the entry ahead of it inherits
+that entry's copy at edge 5 and could leave at edge 6.
+
+4 Staging and ordering
+======================
+
+4.1 Queues
+----------
+
+Each destination has a queue of 64 records for each source. Pair 0 holds the
+queues of sources 0 and 1 and pair 1 those of sources 2 and 3, at address
+{source bit, index[5:0]}. In each pair one macro stores record bits 63:0 and
+the other bits 127:64. The crossbar grants at most one record per destination
+per cycle, so one write port per pair suffices. Each pair's read port
+prefetches into the head buffers of its two queues, shared between them in
+round-robin order.
+
+The crossbar grant counts against the queue at once, so ``room`` (a register)
+already covers the record in the write register and the one being written.
+
+4.2 Head buffer depth
+---------------------
+
+A queue issues a prefetch read in cycle c when its outstanding count (entries
+in its head buffer plus reads in flight) is below the buffer depth. The read
+takes the macro at edge c+1, the record loads at edge c+2, and it can be
+released in cycle c+2. With the read decided from registered state only, so
+that the read address does not hang on the release decision of the same
+cycle, a depth of 2 lets the outstanding count drop to 1 with no read in
+flight every other cycle, and the queue then releases 2 records in 3 cycles.
+A depth of 3 keeps one record in the buffer and one read in flight in every
+cycle, so a backlogged queue releases one record per cycle. The head buffers
+have 3 entries.
+
+4.3 Scoreboard and copies
+-------------------------
+
+Each destination's scoreboard macro holds, at address slot, four 16-bit ticket
+lanes. Registers per slot hold a 2-bit oldest pointer and a 3-bit count. An
+insert writes lane (pointer + count) mod 4 through the write mask and adds one
+to the count. It is allowed only while the registered count is below 4. A
+retire, which is the release of a marker, moves the pointer and lowers the
+count, and never writes the macro.
+
+Every head buffer entry holds a copy of its slot's ticket word, pointer and
+count. A copy loaded at an edge equals the slot's state after that edge, and
+every insert and retire updates every valid copy of its slot at its own edge,
+so a copy is never stale when it is compared. A record whose slot equals that
+of the youngest entry already in its buffer takes that entry's copy. Any other
+record needs a lookup. One lookup per destination runs per cycle. It reads the
+macro at the edge after the request, forwards the insert written at that same
+edge, and delivers the word with the pointer and count of that edge. The
+release unit applies the inserts and retires of the delivery cycle as it loads
+the copy into every entry that waits for that slot.
+
+4.4 Release
+-----------
+
+In each cycle a destination releases at most one head. A head is eligible
+when its copy is valid, its slot holds a ticket, the oldest ticket equals the
+record's sequence, the destination is enabled and the port holds a credit.
+The eligible heads are arbitrated in round-robin order, the winner is popped
+and written into the egress register, and a marker retires its ticket in the
+same cycle. This loop is one cycle by architecture, because a queue must
+sustain one record per cycle.
+
+4.5 Crossbar
+------------
+
+The arbiter of each destination is round robin at the granularity of a tile
+run. The grant stays with a source while it presents records for that
+destination and its queue there has room, and passes on after a marker, in a
+cycle in which the source presents nothing for the destination, or when its
+queue is full. Two sources that meet on one die therefore separate by a whole
+run, where a per-record round robin would lock them together at half rate.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+The two clocks and the two modes are listed below. Setup uncertainty is 3% of
+the period and hold uncertainty 8 ps.
+
+.. table:: Clocks
+
+   ============ ============= ============== ================ ==================
+   Clock        Source port   func period    scan period      Setup uncertainty
+   ============ ============= ============== ================ ==================
+   clk_core     ``clk_core``  889 ps         10 ns            26.7 ps (func)
+   clk_fabric   ``clk_fabric`` 1667 ps       10 ns            50 ps (func)
+   ============ ============= ============== ================ ==================
+
+In mode ``func`` the clocks are asynchronous, ``scan_en`` is held at 0, and
+every crossing is bounded by a maximum delay of 889 ps without clock latency.
+The scan inputs and outputs carry no data in ``func`` and have a false path
+there. In mode ``scan`` both clocks run at 10 ns from one tester source, timed
+together, with ``scan_en`` an input, so shift and slow capture are both
+timed. Setup uncertainty in ``scan`` is 300 ps.
+
+The only signals that cross between the clocks are the bridge's request and
+acknowledge and the core-in-reset flag, each through a two-stage synchronizer,
+and the bridge's held address, write data and read data, which are stable
+while the synchronized handshake that qualifies them is high.
+
+5.2 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay of the tree does not enter them and skew at the port registers
+does. The margins left inside the block are derived below.
+
+.. table:: Port margins in mode func
+
+   ============== =========== ========== ===========================================
+   Interface      Budget      Inside     Use of the inside time
+   ============== =========== ========== ===========================================
+   qin inputs     360 ps      529 ps     pin to skid register, no logic
+   qin ready      400 ps      489 ps     register to pin
+   tkt in / out   400 ps      489 ps     pin to skid register, register to pin
+   qout out       580 ps      309 ps     egress register next to the pin
+   qout credit    580 ps      309 ps     pin to credit register next to the pin
+   AHB            830 ps      837 ps     of the 1667 ps fabric period
+   ============== =========== ========== ===========================================
+
+The egress registers and credit registers therefore stand in the north band
+under their pins.
+
+5.3 Resets
+----------
+
+Each reset pin enters a two-stage synchronizer of its own clock, because no
+scan flop has an asynchronous reset. The core reset then passes two register
+stages of fan-out, and the fabric reset one. The minimum assertion of either
+reset is 32 clk_core cycles and 16 clk_fabric cycles. The longest chain that
+it must cover is a core reset seen by the fabric side: 4 core edges to enter
+reset (3.6 ns), two fabric synchronizer stages and one fabric cycle to drop a
+pending request (5.0 ns), and two core synchronizer stages for the core to see
+the request low (1.8 ns), about 10.4 ns in all, against 26.7 ns for 16 fabric
+cycles.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle with its long edges north and south, sized
+for a starting utilization of 52% from LEF areas. The twenty macros take
+5,618 um2 (8.36 by 33.6 um each) and taps and end caps about 200 um2. With the
+standard-cell area of the first synthesis with scan flops, the core comes to
+about 210 by 131 um. The outline is fixed at RTL freeze.
+
+6.2 Placement of the data flow
+------------------------------
+
+The floorplan follows the data flow from south to north.
+
+* North band: the egress and credit registers of destinations 0 to 3 under
+  their ports.
+* Below it, the sixteen staging macros in one row, with destination d's two
+  pairs under its port. The lo and hi macros of a pair face a channel of about
+  8 um, the left macro mirrored (MY) and the right one at R0, so that both pin
+  edges face the channel, which holds the pair's write register. Neighbouring
+  pairs stand back to back.
+* South of each destination's macros, its release region: head buffers, copies,
+  slot registers, release logic and its scoreboard macro, pins facing the slot
+  registers. Each region keeps about 100 um2 free beside the release logic.
+* Middle band: crossbar arbiters and record selects.
+* South band: skid buffers, request registers and table lookups under the qin
+  ports.
+* West: ticket intake, broadcasting east along the top of the release regions.
+  East: AHB slave, bridge, registers, reset synchronizers and the clock entry.
+
+Macros get a halo of about 1 um and only the orientations R0, MY, MX and R180,
+so that their pins stay on a vertical edge. Signals route on M1 to M7.
+
+7 Clock tree, scan and power
+============================
+
+clk_core enters on the east and is built as a balanced tree from the die
+center over the four destination groups, with the SRAM clock pins on the
+register tree rather than a separate macro tree. The targets are under 300 ps
+insertion and under 30 ps skew at the port registers. clk_fabric is a small
+tree at the east. Clock gates enable the head buffers, skid buffers, request
+and write registers, egress registers, counters and configuration, and their
+test enable is ``scan_en``.
+
+The block has 16 scan chains within 10% of each other in length, stitched by
+location after the first global placement. The clk_fabric flops sit at the end
+of one chain behind a lockup latch. ``scan_en`` gets a buffer tree.
+
+The grid has M1 and M2 followpins, M5 and M6 straps, M7 straps and an M8 and
+M9 mesh carrying the supply pins. Each macro gets M5 straps down to its M4
+supply pins. The static IR drop is at most 2% of the supply per rail, with
+1.5 mW added for each macro.
+
+8 Verification
+==============
+
+The transaction-level reference model (``model/fred_ref_pkg.sv``) predicts,
+from the records and tickets accepted, which records must leave at each
+destination and in which orders. The top-level testbench in ``tb/`` checks
+every egress flit against it and measures the two figures of the targets. The
+Murphi models in ``model/murphi`` check the ordering protocol and the release
+pipeline at their smallest colliding size, and ``model/perf`` measures the
+workloads of the workload definition at cycle level before the RTL.

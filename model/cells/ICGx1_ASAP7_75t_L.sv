@@ -1,0 +1,26 @@
+// ----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_L.sv
+// Behavioural model of the kit's integrated clock gate
+// ----------------------------------------------------------------------------
+
+// Used only by the project's own simulations; sign-off builds its cell
+// models from the Liberty view.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
