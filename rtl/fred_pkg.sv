@@ -55,4 +55,9 @@ package fred_pkg;
     return {tile_y[YLOW-1:0], tile_x[2:0]} ^ folded;
   endfunction
 
+  // Owning destination of a tile, from the interleave table
+  function automatic logic [1:0] dest_of(input logic [2*TABLE_ENTRIES-1:0] table_entries, input logic [11:0] tile_y, input logic [11:0] tile_x);
+    return table_entries[2*table_index(tile_y, tile_x) +: 2];
+  endfunction
+
 endpackage
