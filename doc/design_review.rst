@@ -26,8 +26,8 @@ testbench.
                   leaves, and the block hangs.
    R3   serious   Tickets issued primitive by primitive over more  The interface rules fix the ticket order      ``+test=workload``, ``+test=shared_slot``
                   tiles than slots fill a slot with two tiles, and (batches tile by tile in walk order). The    (figure listed, no target)
-                  one layer waits for another by tens of thousands slot fold gives distinct slots within a
-                  of cycles (about 1 quad per cycle).              16 by 8 tile window.
+                  one layer waits for another by tens of thousands slot fold gives distinct slots within an
+                  of cycles (about 1 quad per cycle).              8 by 8 tile window.
    R4   serious   A source stalled in mid-run falls onto another   Round robin at the granularity of a tile run  ``+test=workload`` (all sources start together,
                   source's die, and with per-record round robin    in the crossbar.                              source 1 stalls for 700 cycles, at least 3.6)
                   both stay locked at half rate (about 2.1).

@@ -126,14 +126,14 @@ Records leave the block bit for bit as they arrived.
 ======================
 
 The destination of a record or ticket is the interleave table entry with index
-{tile_y[2:0], tile_x[2:0]}. Each destination keeps the tickets of up to 128
+{tile_y[2:0], tile_x[2:0]}. Each destination keeps the tickets of up to 64
 resident tiles, one ring of four tickets per slot. The slot of a tile is
 
-   slot = {tile_y[3:0], tile_x[2:0]} XOR F
+   slot = {tile_y[2:0], tile_x[2:0]} XOR F
 
-where bit j of F is the XOR of every bit i of U = {tile_y[11:4], tile_x[11:3]}
-with i mod 7 = j (U[0] is tile_x[3]). The tiles of an aligned window of 16
-rows by 8 columns therefore get distinct slots. Tiles that share a slot share
+where bit j of F is the XOR of every bit i of U = {tile_y[11:3], tile_x[11:3]}
+with i mod 6 = j (U[0] is tile_x[3]). The tiles of an aligned window of 8 rows
+by 8 columns therefore get distinct slots. Tiles that share a slot share
 its ring, so their runs are released in the order of their tickets and only
 stall each other.
 
@@ -205,16 +205,20 @@ table says "free", either order is correct and a testbench must accept both.
    Ticket arriving after its run's first        The record waits at its queue head and leaves in
    record has reached the queue head            the cycle after the insert at the earliest.
    Credit returned in the cycle of a send       Both count. The count never exceeds 8.
-   Counter read while it counts                 The read returns the count at the clk_core cycle
-                                                in which the bridge performs the access. Events
-                                                of that cycle may or may not be included.
-   CLEAR written while counters count           Every counter is zero after the write. An event
-                                                in the cycle of the write may or may not count.
+   Counter read while it counts                 The read returns the count of every event up to
+                                                two clk_core cycles before the cycle in which
+                                                the bridge performs the access. Counters change
+                                                two edges after their event.
+   CLEAR written while counters count           Every counter is zero after the write. Events
+                                                from the cycle of the access onward count.
    Table write while CTRL.ENABLE is set, or     ERROR. The table keeps its contents.
    while STATUS.IDLE is clear
-   CTRL write that sets ENABLE while records    Allowed. Intake starts in the cycle after the
-   are in flight                                write.
-   AHB access while rst_core_n is asserted      ERROR, with no effect. See section 10.
+   CTRL write that changes ENABLE or a source   Allowed. ``ready`` follows one edge after the
+   enable                                       write, so one more transfer can be taken at the
+                                                edge of a write that clears an enable.
+   AHB access while rst_core_n is asserted      ERROR, with no effect, except within 8
+                                                clk_fabric cycles after either edge of the
+                                                reset. See section 10.
    AHB access while rst_fabric_n is asserted    Not taken. ``hreadyout`` is high and ``hresp``
                                                 OKAY during the reset.
    ============================================ ================================================
@@ -232,7 +236,7 @@ ERROR and no effect:
 * ``haddr[1:0]`` other than 0.
 
 IDLE and BUSY are no transfer. Every other transfer is passed to the core
-domain. ``hreadyout`` stays low until the core answers, which takes about 6
+domain. ``hreadyout`` stays low until the core answers, which takes 6 to 8
 clk_fabric cycles. The answer is OKAY, or ERROR for the cases of section 9.
 ERROR takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then
 both high). ``hwdata`` is taken in the data phase. ``hrdata`` is valid in the
@@ -323,10 +327,13 @@ pipeline holds a ticket that its destination cannot take.
 
 Both reset inputs are asynchronous and active low. Each is sampled by a
 two-stage synchronizer on its own clock, and no flip-flop has an asynchronous
-reset. The core reset passes two more register stages, so the core logic is in
-reset from the fourth clk_core edge after ``rst_core_n`` falls until the fourth
-edge after it rises. The fabric logic is in reset from the third clk_fabric
-edge after ``rst_fabric_n`` falls until the third edge after it rises.
+reset. The core reset passes two more register stages, so the core registers
+take their reset values from the fifth clk_core edge after ``rst_core_n`` falls,
+and the fifth edge after it rises is the first with normal operation. The
+fabric logic likewise resets from the fourth clk_fabric edge after
+``rst_fabric_n`` falls, and takes its first address phase at the fourth edge
+after it rises. A transfer at the edges before the reset acts may still be
+taken and is then lost to the reset.
 
 Each reset must be held low for at least 32 clk_core cycles and 16 clk_fabric
 cycles, with both clocks running. That covers both synchronizers, the fan-out
@@ -345,21 +352,25 @@ act).
                     ``ready`` and ``valid`` output is low while the core logic is in
                     reset. The AHB slave answers ERROR, with no effect, to a
                     transfer in flight and to every transfer while it sees the core
-                    in reset. A transfer whose address phase lies within 8
-                    clk_fabric cycles after ``rst_core_n`` rises may get ERROR with
-                    no effect or OKAY with its effect. Later transfers get OKAY.
+                    in reset, which it does from at most 8 clk_fabric cycles after
+                    ``rst_core_n`` falls. A transfer whose address phase lies within
+                    8 clk_fabric cycles after either edge of ``rst_core_n`` may get
+                    ERROR with no effect or OKAY with its effect (an effect before
+                    the reset acts is then undone by it). Later transfers get OKAY.
    ``rst_fabric_n`` Returns the AHB slave to idle (``hreadyout`` high, ``hresp``
                     OKAY) and takes no transfer while it lasts. A transfer in flight
-                    is lost, and a write in it may or may not have taken effect.
+                    is lost. A write in it may or may not take effect, and if it does
+                    it writes the ``hwdata`` value present at the edge after its
+                    address phase.
                     The core keeps running with its configuration and counters.
    ================ ================================================================
 
 Records, tickets and credits that are in flight when the core is reset are
 lost, so ``rst_core_n`` must be asserted together with the resets of the fine
 rasterizers, the ticket source and the receive side of every adapter. A run, a
-ticket ring or a credit count cut in half cannot be resumed. After the reset
-the first transfer on any port can come in the first cycle after ``ready``
-rises.
+ticket ring or a credit count cut in half cannot be resumed. After a core reset CTRL.ENABLE is clear, so every ``ready`` stays low
+until software has written the table and set ENABLE. A source may raise
+``valid`` in the first cycle after the reset and hold it until ``ready``.
 
 11 Latency and throughput
 =========================

@@ -120,18 +120,35 @@ lanes. Registers per slot hold a 2-bit oldest pointer and a 3-bit count. An
 insert writes lane (pointer + count) mod 4 through the write mask and adds one
 to the count. It is allowed only while the registered count is below 4. A
 retire, which is the release of a marker, moves the pointer and lowers the
-count, and never writes the macro.
+count, and never writes the macro. Each board holds one ticket at a time and
+takes a new one only when its register is free, so it takes at most one ticket
+every two cycles. The ticket pipeline forwards in order, so the stream stalls
+behind a ticket whose board is busy. Tickets come once per run of up to 256
+quads, so this rate does not limit throughput.
 
-Every head buffer entry holds a copy of its slot's ticket word, pointer and
-count. A copy loaded at an edge equals the slot's state after that edge, and
-every insert and retire updates every valid copy of its slot at its own edge,
-so a copy is never stale when it is compared. A record whose slot equals that
-of the youngest entry already in its buffer takes that entry's copy. Any other
-record needs a lookup. One lookup per destination runs per cycle. It reads the
-macro at the edge after the request, forwards the insert written at that same
-edge, and delivers the word with the pointer and count of that edge. The
-release unit applies the inserts and retires of the delivery cycle as it loads
-the copy into every entry that waits for that slot.
+Every head buffer entry holds a copy of its slot's state: the pointer, the
+count, and a 4-bit vector of the lanes that hold the entry's own sequence. The
+youngest entry of each queue also keeps the full ticket word, because a record
+that inherits its copy needs the lanes for its own sequence. A copy loaded at
+an edge equals the slot's state after that edge, and every insert and retire
+updates every valid copy of its slot at its own edge, so a copy is never stale
+when it is compared. A record whose slot equals that of the youngest entry
+already in its buffer takes that entry's copy. Any other record needs a
+lookup.
+
+One lookup per destination runs per cycle. Entries that already wait go first
+(oldest first within a queue, round robin across queues), then records that
+arrive in this cycle (pair 0 before pair 1). An entry issues no lookup while
+the result stage already holds its slot. The lookup reads the macro at the edge
+after the request, and the board delivers the word with the pointer and count
+of that edge. The release unit applies the inserts and retires of the delivery
+cycle as it loads the copy into every entry that waits for that slot.
+
+A lookup whose slot is written by an insert at the same edge returns no
+result, and its entries issue it again. The macro's read data for a word
+written at the same edge is never used, and the board holds only the lane that
+it writes, so it cannot forward the whole word. The retry costs one cycle only
+in that coincidence.
 
 4.4 Release
 -----------
@@ -148,7 +165,9 @@ sustain one record per cycle.
 ------------
 
 The arbiter of each destination is round robin at the granularity of a tile
-run. The grant stays with a source while it presents records for that
+run, kept in one registered 2-bit pointer per destination that names the
+source with first priority. After a quad is granted the pointer names its
+source, and after a marker the next source. The grant stays with a source while it presents records for that
 destination and its queue there has room, and passes on after a marker, in a
 cycle in which the source presents nothing for the destination, or when its
 queue is full. Two sources that meet on one die therefore separate by a whole
@@ -209,6 +228,13 @@ under their pins.
 
 5.3 Resets
 ----------
+
+The core reset is fanned out through one common stage and a last stage copied
+for each destination, the sources and crossbar, the ticket pipeline and the
+control registers. The synchronizers on the reset pins and on the handshake
+have no reset of their own, so they keep tracking through a reset of either
+side. The core-in-reset flag that crosses to the fabric side comes from its
+own core flop.
 
 Each reset pin enters a two-stage synchronizer of its own clock, because no
 scan flop has an asynchronous reset. The core reset then passes two register
@@ -276,7 +302,32 @@ M9 mesh carrying the supply pins. Each macro gets M5 straps down to its M4
 supply pins. The static IR drop is at most 2% of the supply per rail, with
 1.5 mW added for each macro.
 
-8 Verification
+8 Size
+======
+
+RESIDENT_TILES sets the number of slot registers and ticket rings per
+destination. The first synthesis of the full RTL, with scan-capable flops and
+the clock gates, gave the counts below (runs ``flow-first-placement`` and
+``flow-resident-tiles-64`` in runs/).
+
+.. table:: Cell counts of the first synthesis
+
+   ================ ======== ======== ============ ============
+   RESIDENT_TILES   Cells    Flops    Inverters    Area (um2)
+   ================ ======== ======== ============ ============
+   128              66,842   15,410   11,462       ..
+   64               57,213   14,041   9,131        14,249
+   ================ ======== ======== ============ ============
+
+RESIDENT_TILES is set to 64, the value nearest 50,000 cells within the allowed
+range of 64 to 128. The count stays about 14% above that figure. Most of the
+excess is inverters: the kit's scan flops have only an inverted output, so
+nearly every flop needs an inverter, and the head buffer payloads alone hold
+6,144 flops. Nothing was removed from the function and nothing was added to
+reach the figure. With 64 slots a destination holds its tiles of an 8 by 8
+tile window in distinct slots.
+
+9 Verification
 ==============
 
 The transaction-level reference model (``model/fred_ref_pkg.sv``) predicts,

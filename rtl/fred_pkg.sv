@@ -17,7 +17,7 @@ package fred_pkg;
   localparam int LANES           = 4;
   localparam int TABLE_ENTRIES   = 64;
   localparam int EGRESS_CREDITS  = 8;
-  localparam int RESIDENT_TILES  = 128;
+  localparam int RESIDENT_TILES  = 64;
   localparam int SLOT_BITS       = $clog2(RESIDENT_TILES);
 
   // Record fields
