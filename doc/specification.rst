@@ -315,7 +315,7 @@ the clock gates, gave the counts below (runs ``flow-first-placement`` and
    ================ ======== ======== ============ ============
    RESIDENT_TILES   Cells    Flops    Inverters    Area (um2)
    ================ ======== ======== ============ ============
-   128              66,842   15,410   11,462       ..
+   128              66,842   15,410   11,462       15,448
    64               57,213   14,041   9,131        14,249
    ================ ======== ======== ============ ============
 
