@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# tools.mk
+# Tool invocations of the flow
+# ----------------------------------------------------------------------------
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+EQUIVALENCE := eqcheck
+
+# Versions enter the stage hashes, so a new tool redoes its stages.
+SYNTHESIS_VERSION   := $(shell $(SYNTHESIS) --version 2>/dev/null)
+LAYOUT_VERSION      := $(shell $(LAYOUT) --version 2>/dev/null | head -1)
+EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null | head -1)
+
+# Scripts of the tools, which enter the stage hashes too
+SYNTHESIS_FILES   := tools/synth.tcl
+EQUIVALENCE_FILES := tools/eqcheck/prepare.tcl
+
+# Hard limits on each run, in seconds
+SYNTHESIS_LIMIT   := 900
+LAYOUT_LIMIT      := 1800
+EQUIVALENCE_LIMIT := 1200
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# $(call run_synthesis,out_dir,log)
+define run_synthesis
+	@test -n "$(SYNTHESIS_VERSION)" || { echo "synthesis tool $(SYNTHESIS) not found"; exit 1; }
+	timeout $(SYNTHESIS_LIMIT) $(SYNTHESIS) tools/synth.tcl $(1) $(RTL_FILES) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
+# $(call run_reference,out_file,log): the RTL as word-level cells, without the
+# scan outputs that only the layout drives
+define run_reference
+	@test -n "$(REFERENCE_LIBS)" || { echo "kit libraries not found"; exit 1; }
+	timeout $(SYNTHESIS_LIMIT) $(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# $(call run_layout,script,in,out,log,more variables)
+define run_layout
+	@test -n "$(LAYOUT_VERSION)" || { echo "layout tool $(LAYOUT) not found"; exit 1; }
+	FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_REPORTS=$(REPORT_DIR) $(5) \
+	  timeout $(LAYOUT_LIMIT) $(LAYOUT) -exit $(1) > $(4) 2>&1 \
+	  || { tail -20 $(4); exit 1; }
+endef
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# $(call run_equivalence,work,reference,netlist,stages,log): the job runs in
+# the real folder behind the build link, with its inputs one folder below.
+define run_equivalence
+	@test -n "$(EQUIVALENCE_VERSION)" || { echo "equivalence tool $(EQUIVALENCE) not found"; exit 1; }
+	tclsh $(EQUIVALENCE_FILES) $(1) $(2) $(3) $(4) $(REFERENCE_LIBS)
+	cd $$(realpath $(1)) && timeout $(EQUIVALENCE_LIMIT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -3 run.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	cp $(1)/run.log $(5)
+endef
