@@ -1,0 +1,208 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of fred from RTL to placed layout
+# ----------------------------------------------------------------------------
+
+TOP        := fred
+BUILD      := build/flow
+SYNTH_DIR  := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+REPORT_DIR := $(BUILD)/reports
+LOG_DIR    := $(BUILD)/logs
+STAMP_DIR  := $(BUILD)/stamps
+
+RTL_FILES  ?= rtl/fred_pkg.sv $(filter-out rtl/fred_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES  := constraints/func.sdc constraints/scan.sdc /opt/signoff/sdc.tcl
+FLOW_BASE  := flow/settings.tcl flow/common.tcl $(FLOW_TRIAL)
+
+export FLOW_TRIAL
+
+REFERENCE_LIBS := $(shell tclsh flow/kit_files.tcl slow_libs macro_lib 2>/dev/null)
+THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
+
+include tools/tools.mk
+-include model/model.mk tb/tb.mk
+
+.PHONY: all synth floorplan place ci ci-flow equivalence early floorplan-check \
+        floorplan-check-fault ci-checks-fault run-floorplan-check run-ci-checks \
+        picture clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ============================================================================
+# Stage hashes
+# ============================================================================
+
+# A stage's hash file changes only when the content of its inputs, its tool
+# or its settings change, so stages redo on content, not on dates.
+# $(call input_hash,files,words)
+define input_hash
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/synth.sha: FORCE
+	$(call input_hash,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_FILES) $(FLOW_BASE),$(SYNTHESIS_VERSION) $(RTL_FILES))
+$(STAMP_DIR)/reference.sha: FORCE
+	$(call input_hash,$(RTL_FILES) flow/settings.tcl,$(SYNTHESIS_VERSION) $(RTL_FILES))
+$(STAMP_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call input_hash,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/power_grid.sha: $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/1_floorplan.odb flow/power_grid.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/scan_swap.sha: $(LAYOUT_DIR)/2_power_grid.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/2_power_grid.odb flow/scan_swap.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/global_place.sha: $(LAYOUT_DIR)/3_scan_swap.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb flow/global_place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/ci_checks.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/5_scan_stitch.odb flow/ci_checks.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/detail_place.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/equivalence.sha: $(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
+	$(call input_hash,$(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
+$(STAMP_DIR)/floorplan_check.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/6_detail_place.odb checks/floorplan_check.tcl $(FLOW_BASE),$(LAYOUT_VERSION))
+$(STAMP_DIR)/early.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.def $(SDC_FILES) $(wildcard signoff/fred*.toml design.json),$(shell signoff --version 2>/dev/null))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call run_synthesis,$(SYNTH_DIR),$(LOG_DIR)/synth.log)
+	@cat $(SYNTH_DIR)/cell_count.rpt
+
+$(SYNTH_DIR)/ref.v: $(STAMP_DIR)/reference.sha
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	$(call run_reference,$@,$(LOG_DIR)/reference.log)
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR)
+	$(call run_layout,flow/floorplan.tcl,,$@,$(LOG_DIR)/1_floorplan.log,FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v)
+	@cat $(REPORT_DIR)/floorplan.rpt
+
+$(LAYOUT_DIR)/2_power_grid.odb: $(STAMP_DIR)/power_grid.sha
+	$(call run_layout,flow/power_grid.tcl,$(LAYOUT_DIR)/1_floorplan.odb,$@,$(LOG_DIR)/2_power_grid.log)
+
+$(LAYOUT_DIR)/3_scan_swap.odb: $(STAMP_DIR)/scan_swap.sha
+	$(call run_layout,flow/scan_swap.tcl,$(LAYOUT_DIR)/2_power_grid.odb,$@,$(LOG_DIR)/3_scan_swap.log)
+
+$(LAYOUT_DIR)/4_global_place.odb: $(STAMP_DIR)/global_place.sha
+	$(call run_layout,flow/global_place.tcl,$(LAYOUT_DIR)/3_scan_swap.odb,$@,$(LOG_DIR)/4_global_place.log)
+	@cat $(REPORT_DIR)/global_place_slack.rpt
+
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(STAMP_DIR)/scan_stitch.sha
+	$(call run_layout,flow/scan_stitch.tcl,$(LAYOUT_DIR)/4_global_place.odb,$@,$(LOG_DIR)/5_scan_stitch.log)
+
+$(LAYOUT_DIR)/5_scan_stitch.v: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@test -f $@
+
+place: $(LAYOUT_DIR)/6_detail_place.odb
+
+$(LAYOUT_DIR)/6_detail_place.odb: $(STAMP_DIR)/detail_place.sha
+	$(call run_layout,flow/detail_place.tcl,$(LAYOUT_DIR)/5_scan_stitch.odb,$@,$(LOG_DIR)/6_detail_place.log)
+	@cat $(REPORT_DIR)/placed_slack.rpt
+
+$(LAYOUT_DIR)/6_detail_place.def: $(LAYOUT_DIR)/6_detail_place.odb
+	@test -f $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The flow through global placement and scan stitching, held to its
+# constraints, macros and supplies in both modes
+ci-flow: $(STAMP_DIR)/ci_checks.ok
+
+$(STAMP_DIR)/ci_checks.ok: $(STAMP_DIR)/ci_checks.sha
+	rm -f $@
+	$(call run_layout,flow/ci_checks.tcl,$(LAYOUT_DIR)/5_scan_stitch.odb,,$(LOG_DIR)/ci_checks_func.log,FLOW_MODE=func)
+	$(call run_layout,flow/ci_checks.tcl,$(LAYOUT_DIR)/5_scan_stitch.odb,,$(LOG_DIR)/ci_checks_scan.log,FLOW_MODE=scan)
+	@tail -q -n 1 $(LOG_DIR)/ci_checks_func.log $(LOG_DIR)/ci_checks_scan.log
+	cp $< $@
+
+# The netlist of ci-flow against the RTL
+equivalence: $(STAMP_DIR)/equivalence.ok
+
+$(STAMP_DIR)/equivalence.ok: $(STAMP_DIR)/equivalence.sha
+	rm -f $@
+	$(call run_equivalence,$(BUILD)/equivalence,$(SYNTH_DIR)/ref.v,$(LAYOUT_DIR)/5_scan_stitch.v,$(SYNTH_DIR)/stages,$(LOG_DIR)/equivalence.log)
+	cp $< $@
+
+
+floorplan-check: $(STAMP_DIR)/floorplan_check.ok
+
+$(STAMP_DIR)/floorplan_check.ok: $(STAMP_DIR)/floorplan_check.sha
+	rm -f $@
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/3_scan_swap.odb,,$(LOG_DIR)/floorplan_check_floorplan.log,CHECK_STAGE=floorplan)
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/6_detail_place.odb,,$(LOG_DIR)/floorplan_check_placed.log,CHECK_STAGE=placed)
+	@cat $(REPORT_DIR)/floorplan_check_placed.rpt
+	cp $< $@
+
+
+early: $(STAMP_DIR)/early.ok
+
+$(STAMP_DIR)/early.ok: $(STAMP_DIR)/early.sha
+	rm -f $@
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(LAYOUT_DIR)/6_detail_place.def --out $(BUILD)/early \
+	  > $(LOG_DIR)/early.log 2>&1 || { tail -30 $(LOG_DIR)/early.log; exit 1; }
+	@tail -3 $(LOG_DIR)/early.log
+	cp $< $@
+
+
+ci: ci-flow equivalence floorplan-check early
+
+# Each fault case breaks a copy of the layout or of the constraints; the
+# target passes only if the check then fails.
+floorplan-check-fault: $(LAYOUT_DIR)/6_detail_place.odb
+	@mkdir -p $(BUILD)/fault
+	$(call run_layout,tests/cases/floorplan_faults.tcl,$<,$(BUILD)/fault/placed.odb,$(LOG_DIR)/floorplan_faults.log)
+	@if $(MAKE) --no-print-directory run-floorplan-check DATABASE=$(BUILD)/fault/placed.odb; then \
+	  echo "floorplan check passed a broken layout"; exit 1; \
+	else echo "floorplan check failed on the broken layout, as it must"; fi
+
+ci-checks-fault: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@mkdir -p $(BUILD)/fault
+	$(call run_layout,tests/cases/ci_faults.tcl,$<,$(BUILD)/fault/stitched.odb,$(LOG_DIR)/ci_faults.log)
+	@if $(MAKE) --no-print-directory run-ci-checks DATABASE=$(BUILD)/fault/stitched.odb; then \
+	  echo "flow checks passed a broken layout"; exit 1; \
+	else echo "flow checks failed on the broken layout, as they must"; fi
+	@if $(MAKE) --no-print-directory run-ci-checks DATABASE=$< CHECK_SDC=tests/cases/unmatched.sdc; then \
+	  echo "flow checks passed a constraint that matches nothing"; exit 1; \
+	else echo "flow checks failed on the unmatched constraint, as they must"; fi
+
+run-floorplan-check:
+	$(call run_layout,checks/floorplan_check.tcl,$(DATABASE),,$(LOG_DIR)/floorplan_check_fault.log,CHECK_STAGE=placed FLOW_REPORTS=$(BUILD)/fault)
+
+run-ci-checks:
+	@mkdir -p $(BUILD)/fault/$(if $(CHECK_SDC),constraints,layout)
+	$(call run_layout,flow/ci_checks.tcl,$(DATABASE),,$(LOG_DIR)/ci_checks_fault.log,FLOW_MODE=func FLOW_REPORTS=$(BUILD)/fault/$(if $(CHECK_SDC),constraints,layout) $(if $(CHECK_SDC),FLOW_SDC=$(CHECK_SDC)))
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+picture: doc/images/placed.png
+
+doc/images/placed.png: $(LAYOUT_DIR)/6_detail_place.def flow/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  timeout 600 openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+clean-flow:
+	rm -rf $(BUILD)

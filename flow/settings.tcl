@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------------
+# settings.tcl
+# Kit files and settings of every flow stage
+# ----------------------------------------------------------------------------
+
+set design_top   fred
+set flow_threads 8
+set flow_sdc     constraints/func.sdc
+set flow_modes   {func constraints/func.sdc scan constraints/scan.sdc}
+
+# The resets are bounded by set_max_delay alone and the scan inputs are cut
+# in the functional mode, so paths from them alone count as constrained.
+set untimed_ports {rst_core_n rst_fabric_n scan_in*}
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+# The flow scripts' home holds the kit's views; this machine keeps it in
+# /opt/orfs/flow where FLOW_HOME is not set.
+set flow_home    [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+# LVT carries the flops and the clock cells, SLVT is allowed on late paths.
+set vt_flavours  {LVT SLVT}
+
+proc kit_libraries {corner} {
+  set files {}
+  foreach flavour $::vt_flavours {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz
+  }
+  return $files
+}
+
+# The macro has one typical view, which serves every corner.
+set macro_master fakeregfile_128x64
+set macro_lib    $lib_dir/fakeregfile_128x64.lib
+set macro_lef    $lef_dir/fakeregfile_128x64.lef
+
+set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs    [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+set slow_libs    [kit_libraries SS]
+
+set rc_script     $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# DFFHQx4 has no scan twin, and the scan flops, latches and extra clock gates
+# are placed by the flow itself. Low-drive cells are barred as in the
+# platform, for routability.
+set synth_dont_use {
+  DFFHQx4_ASAP7_75t_*
+  DFFASRHQNx1_ASAP7_75t_*
+  DFFLQ*_ASAP7_75t_*
+  DHLx*_ASAP7_75t_*
+  DLLx*_ASAP7_75t_*
+  SDF*_ASAP7_75t_*
+  ICG*_ASAP7_75t_*
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+}
+set synth_effort     medium
+set slvt_share_limit 0.25
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set place_site         asap7sc7p5t
+set core_utilization   0.52
+set core_aspect        1.6
+set core_margin        2.16
+set macro_halo         1.0
+set pair_channel       8.0
+set north_band         8.0
+set board_gap          6.0
+set channel_mouths     {}
+set channel_density    0
+set board_pin_strip    {0 0}
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+set tap_share          0.0070
+
+set signal_layers      M2-M7
+set pin_layer_north    M5
+set pin_layer_south    M5
+set pin_layer_east     M4
+set pin_layer_west     M4
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set supply_layers      {M8 M9}
+set supply_pin_layer   M9
+
+# layer   width   spacing  pitch   offset
+set grid_straps {
+  M5      0.120   0.072    5.400   0.300
+  M6      0.288   0.096    5.400   0.513
+  M7      0.544   0.256    10.800  2.700
+  M8      1.600   1.000    21.600  5.400
+  M9      1.600   1.000    21.600  5.400
+}
+set macro_straps {
+  M5      0.120   0.072    2.160   0.540
+}
+
+# Cut pitches that keep the stacked vias apart as the deck asks
+set grid_cut_pitch {
+  M6      M7      0.078
+  M7      M8      0.078
+  M8      M9      0.114
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains        16
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_lanes         4
+set sync_first_stage   {*.stage1$*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set pnr_dont_use       $synth_dont_use
+set place_density      0.60
+set place_seed         1
+set place_setup_margin 0.0
+
+# ============================================================================
+# Trials
+# ============================================================================
+
+# A trial run names a file of changed settings in FLOW_TRIAL, kept in its own
+# build folder.
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  source $::env(FLOW_TRIAL)
+}
