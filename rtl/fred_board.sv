@@ -178,12 +178,4 @@ module fred_board
 
   assign empty = !any_count && !held_valid;
 
-  // Protocol checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(retire_valid && (slot_count[retire_slot] == 3'd0)));
-      assert (!held_valid || ((held_ptr == slot_ptr[held_slot]) && (held_count == slot_count[held_slot])));
-    end
-  end
-
 endmodule

@@ -99,6 +99,7 @@ module fred_bridge (
   logic error_q;
   logic answer;
   logic answer_read;
+  logic answer_read_q;
   logic rdata_clk;
 
   // While the core is seen in reset a transfer is answered at once with ERROR
@@ -115,12 +116,14 @@ module fred_bridge (
       request_q    <= 1'b0;
       returning_q  <= 1'b1;
       done_q       <= 1'b0;
+      answer_read_q <= 1'b0;
     end else begin
       data_phase_q <= start;
       busy_q       <= start | (busy_q & ~answer);
       request_q    <= busy_q & ~answer & (request_q | ~returning_q);
       returning_q  <= answer | (returning_q & acknowledge_seen);
       done_q       <= answer;
+      answer_read_q <= answer_read;
     end
   end
 
@@ -130,9 +133,11 @@ module fred_bridge (
     end
   end
 
+  // Read data loads with the edge that raises hreadyout, so hrdata holds its
+  // old value through the wait states of a read.
   fred_clock_gate u_rdata_gate (
     .clk         (clk_fabric),
-    .enable      (answer_read),
+    .enable      (answer_read_q),
     .test_enable (test_enable),
     .gated_clk   (rdata_clk)
   );

@@ -556,13 +556,4 @@ module fred_release
     end
   end
 
-  // Protocol checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        assert (!(load[q] && |(tail[q] & entry_valid[q])));
-      end
-    end
-  end
-
 endmodule

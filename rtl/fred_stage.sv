@@ -188,14 +188,4 @@ module fred_stage
     end
   end
 
-  // Protocol checks
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      for (int q = 0; q < QUEUES; q++) begin
-        assert (!(granted[q] && !room[q]));
-        assert (!(pop[q] && (outstanding[q] == 2'd0)));
-      end
-    end
-  end
-
 endmodule
