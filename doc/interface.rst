@@ -202,8 +202,15 @@ table says "free", either order is correct and a testbench must accept both.
                                                 released, and it is inserted in a later cycle.
                                                 Every ticket behind it waits too (the ticket
                                                 stream is in order).
-   Ticket arriving after its run's first        The record waits at its queue head and leaves in
-   record has reached the queue head            the cycle after the insert at the earliest.
+   Ticket arriving close to its run's first     A ticket is inserted at the third clk_core edge
+   record                                       after its transfer at the earliest. A record
+                                                that reaches an idle queue head is looked up at
+                                                the fifth edge after its own transfer. It leaves
+                                                7 cycles after its own transfer, or 4 cycles
+                                                after its ticket's if that is later. When the insert
+                                                falls on the lookup's edge (ticket transferred 2
+                                                cycles after the record), the lookup is repeated
+                                                and the record leaves one cycle later.
    Credit returned in the cycle of a send       Both count. The count never exceeds 8.
    Counter read while it counts                 The read returns the count of every event up to
                                                 two clk_core cycles before the cycle in which
@@ -316,8 +323,10 @@ a tile boundary, waits until every issued ticket has its run, clears ENABLE and
 waits for IDLE.
 
 The counters are 32 bits wide and wrap. A destination waits for a ticket in a
-cycle in which it sends nothing and a queue head holds a record whose sequence
-is not the oldest ticket of its slot (or the slot holds no ticket). It waits for
+cycle in which it sends nothing and a queue head with its ticket copy present
+holds a record whose sequence is not the oldest ticket of its slot (or the
+slot holds no ticket). Cycles in which a head still waits for its copy do not
+count. It waits for
 a credit in a cycle in which it sends nothing and a head could leave but the
 port holds no credit. TICKET_STALLS counts the cycles in which the ticket
 pipeline holds a ticket that its destination cannot take.
