@@ -78,12 +78,21 @@ module fred_release
                                                        input logic                 hit,
                                                        input logic [1:0]           lane,
                                                        input logic [SEQ_BITS-1:0]  value);
-    logic [WORD_BITS-1:0] updated;
-    updated = word;
-    if (hit) begin
-      updated[lane*SEQ_BITS +: SEQ_BITS] = value;
-    end
-    return updated;
+    logic [WORD_BITS-1:0] lane_mask;
+    lane_mask = {{(WORD_BITS-SEQ_BITS){1'b0}}, {SEQ_BITS{hit}}} << (lane * SEQ_BITS);
+    return (word & ~lane_mask) | ({LANES{value}} & lane_mask);
+  endfunction
+
+  // Lane flags with one lane replaced. Written with a mask, because synthesis
+  // front ends have read a variable-index write followed by a read of the
+  // same vector differently from the simulator.
+  function automatic logic [LANES-1:0] with_lane(input logic [LANES-1:0] match,
+                                                 input logic             hit,
+                                                 input logic [1:0]       lane,
+                                                 input logic             value);
+    logic [LANES-1:0] lane_mask;
+    lane_mask = {{(LANES-1){1'b0}}, hit} << lane;
+    return (match & ~lane_mask) | ({LANES{value}} & lane_mask);
   endfunction
 
   function automatic logic [LANES-1:0] lane_equal(input logic [WORD_BITS-1:0] word,
@@ -298,10 +307,7 @@ module fred_release
       result_equal = lane_equal(result_word, record_sequence);
       target_equal = lane_equal(target_word, record_sequence);
       insert_equal = (insert_sequence == record_sequence);
-      load_match[p] = filled ? result_equal : target_equal;
-      if (hit_insert) begin
-        load_match[p][insert_lane] = insert_equal;
-      end
+      load_match[p] = with_lane(filled ? result_equal : target_equal, hit_insert, insert_lane, insert_equal);
 
       load_word[p]   = with_insert(filled ? result_word : target_word, hit_insert, insert_lane, insert_sequence);
       source_ptr     = filled ? result_ptr   : target_ptr;
@@ -334,10 +340,7 @@ module fred_release
         result_hit[q][i] = result_valid && (result_slot == entry_slot[q][i]);
         insert_equal     = (insert_sequence == record_sequence);
         count_inserted   = copy_count[q][i] + 3'(insert_hit);
-        fill_match       = lane_equal(result_word, record_sequence);
-        if (fill_insert) begin
-          fill_match[insert_lane] = insert_equal;
-        end
+        fill_match       = with_lane(lane_equal(result_word, record_sequence), fill_insert, insert_lane, insert_equal);
 
         entry_valid_next[q][i]  = entry_valid[q][i];
         copy_valid_next[q][i]   = copy_valid[q][i];
@@ -358,9 +361,7 @@ module fred_release
           copy_valid_next[q][i]   = 1'b0;
           oldest_match_next[q][i] = 1'b0;
         end else if (copy_valid[q][i]) begin
-          if (insert_hit) begin
-            copy_match_next[q][i][insert_lane] = insert_equal;
-          end
+          copy_match_next[q][i]   = with_lane(copy_match[q][i], insert_hit, insert_lane, insert_equal);
           copy_ptr_next[q][i]     = copy_ptr[q][i] + 2'(retire_hit);
           copy_count_next[q][i]   = count_inserted - 3'(retire_hit);
           oldest_match_next[q][i] = oldest_after(copy_match_next[q][i], copy_ptr[q][i], count_inserted, retire_hit);
