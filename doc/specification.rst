@@ -95,8 +95,11 @@ per cycle, so one write port per pair suffices. Each pair's read port
 prefetches into the head buffers of its two queues, shared between them in
 round-robin order.
 
-The crossbar grant counts against the queue at once, so ``room`` (a register)
-already covers the record in the write register and the one being written.
+A queue's level counts the record granted in the cycle, the one in the write
+register and every record written but not yet read. A record leaves the level
+when its prefetch read is issued, so the head buffer and the read in flight
+lie outside the 64. ``room`` is registered from the level after the cycle's
+grant, so a grant never overflows a queue.
 
 4.2 Head buffer depth
 ---------------------
@@ -329,6 +332,19 @@ tile window in distinct slots.
 
 9 Verification
 ==============
+
+The Murphi models check the protocol and the pipeline at their smallest
+colliding size, two queues and rings of two tickets. The pipeline model is cut
+from four tickets to three, because four had not finished within five
+minutes. Neither model covers resets, the AHB port, destination enables or
+sequence wrap. Dropping interface rule 3 or 4 in the protocol model, a lookup
+that forwards the macro's read-during-write data, a copy without forwarding,
+and a head buffer of two entries each give a counterexample, and the
+repeated lookup, the copy rules and the 3-entry buffer remove them. The
+results are in ``runs/model-throughput.rst``.
+
+Sequences are compared for equality only, so a slot must never hold two
+outstanding tickets 65,536 primitives apart.
 
 The transaction-level reference model (``model/fred_ref_pkg.sv``) predicts,
 from the records and tickets accepted, which records must leave at each
