@@ -68,7 +68,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +wide"
     ]
   },
   "spec": "doc/specification.rst",

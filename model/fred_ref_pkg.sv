@@ -134,6 +134,11 @@ package fred_ref_pkg;
     int unsigned  tickets_pending;
     string        stimulus_errors[$];
 
+    // Retires of every slot, and those with another ticket behind in the ring
+    int unsigned  retires[REF_DESTS][REF_MAX_SLOTS];
+    int unsigned  crowded_retires[REF_DESTS][REF_MAX_SLOTS];
+    int unsigned  deepest_ring;
+
     function new(int slot_bits);
       this.slot_bits = slot_bits;
       reset();
@@ -145,6 +150,8 @@ package fred_ref_pkg;
       for (int d = 0; d < REF_DESTS; d++) begin
         for (int x = 0; x < REF_MAX_SLOTS; x++) begin
           rings[d][x].delete();
+          retires[d][x]         = 0;
+          crowded_retires[d][x] = 0;
         end
         quads_sent[d]   = 0;
         markers_sent[d] = 0;
@@ -154,6 +161,7 @@ package fred_ref_pkg;
         records_accepted[s] = 0;
       end
       tickets_accepted = 0;
+      deepest_ring     = 0;
       records_pending  = 0;
       tickets_pending  = 0;
       for (int w = 0; w < 4; w++) begin
@@ -223,6 +231,9 @@ package fred_ref_pkg;
       run = find_run(ticket[39:28], ticket[27:16], ticket[15:0], 1);
       run.ticketed = 1;
       rings[run.dest][run.slot].push_back(run);
+      if (rings[run.dest][run.slot].size() > deepest_ring) begin
+        deepest_ring = rings[run.dest][run.slot].size();
+      end
       tickets_accepted++;
       tickets_pending++;
     endfunction
@@ -263,6 +274,10 @@ package fred_ref_pkg;
       records_pending--;
       if (record_is_marker(flit)) begin
         markers_sent[dest]++;
+        retires[dest][slot]++;
+        if (rings[dest][slot].size() > 1) begin
+          crowded_retires[dest][slot]++;
+        end
         void'(rings[dest][slot].pop_front());
         tickets_pending--;
         key = {tile_y, tile_x, seq};

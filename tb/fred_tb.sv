@@ -178,6 +178,7 @@ module fred_tb;
 
   string           test_name   = "workload";
   int              seed        = 1;
+  bit              wide        = 0;
   real             period_ns   = 0.889;
   real             fabric_ns   = 1.667;
   real             fabric_phase_ns = 0.0;
@@ -747,6 +748,14 @@ module fred_tb;
     expect_read(TICKETS, count_tickets, $sformatf("TICKETS %s", what));
   endtask
 
+  // Drained block: every part empty, IDLE exactly when ENABLE is clear
+  task automatic check_end_state();
+    settle();
+    expect_read(STATUS, ctrl_shadow[0] ? STATUS_EMPTY : STATUS_IDLE, "at the end of the run");
+    expect_read(CTRL, ctrl_shadow, "at the end of the run");
+    check_counters("at the end of the run");
+  endtask
+
   task automatic read_value(logic [11:0] address, output logic [31:0] value);
     bit error;
     ahb_read(address, value, error);
@@ -871,6 +880,46 @@ module fred_tb;
       end
     end
     return 0;
+  endfunction
+
+  // A tile drawn over the whole 12-bit range that maps to `dest` and `slot`.
+  // The table index is drawn first, and tile_x bits 3 and up then steer the
+  // fold, because they are the low bits of U.
+  function automatic bit tile_in_slot(int dest, int slot, output logic [11:0] tile_y, output logic [11:0] tile_x);
+    logic [31:0] draw;
+    int          index;
+    int          tries;
+    tries = 0;
+    do begin
+      index = rng.range(0, 63);
+      tries++;
+    end while (int'(model.interleave[index]) != dest && tries < 1000);
+    if (int'(model.interleave[index]) != dest) begin
+      return 0;
+    end
+    draw   = rng.next();
+    tile_y = {draw[8:0], 3'(index >> 3)};
+    tile_x = {draw[17:9], 3'(index)};
+    tile_x ^= 12'((model.slot_of(tile_y, tile_x) ^ slot) << 3);
+    return model.dest_of(tile_y, tile_x) == dest && model.slot_of(tile_y, tile_x) == slot;
+  endfunction
+
+  // The index-th tile of the screen, row by row, that the table maps to `dest`
+  function automatic void tile_of_dest(int dest, int first_row, int index, output logic [11:0] tile_y, output logic [11:0] tile_x);
+    int found;
+    found = 0;
+    for (int y = first_row; y < 4096; y++) begin
+      for (int x = 0; x < 16; x++) begin
+        if (model.dest_of(12'(y), 12'(x)) == dest) begin
+          if (found == index) begin
+            tile_y = 12'(y);
+            tile_x = 12'(x);
+            return;
+          end
+          found++;
+        end
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -1018,7 +1067,9 @@ module fred_tb;
     $display("FIGURE window_end_ns %0.1f", window_high_ns);
     settle();
     check_counters("after the workload");
-    expect_read(CREDIT_ERRORS0, 0, "after the workload");
+    for (int d = 0; d < 4; d++) begin
+      expect_read(CREDIT_WAIT0 + 12'(16 * d), 0, $sformatf("CREDIT_WAIT_%0d at four cycles of turnaround", d));
+    end
   endtask
 
   // ==========================================================================
@@ -1113,10 +1164,18 @@ module fred_tb;
     int          seq;
     int unsigned quads_total;
     int          base_slot;
+    int          slots;
+    int          slot_order [$];
+    int          batch;
+    int          longest;
+    int          run_limit;
 
     power_on();
     enable_block();
     set_credit_delay(1, 12);
+    slots     = 1 << SLOT_BITS;
+    longest   = wide ? 16 : 64;
+    run_limit = wide ? 3000 : 2000;
 
     // Tiles that share one slot of one destination
     alias_y.push_back(12'(rng.range(0, 15)));
@@ -1130,13 +1189,28 @@ module fred_tb;
       end
     end
 
+    // Wide tiles: each batch crowds one slot at every destination, and the
+    // slots take their turns in a shuffled order
+    for (int i = 0; i < slots; i++) begin
+      slot_order.push_back(i);
+    end
+    for (int i = slots - 1; i > 0 && wide; i--) begin
+      int j, keep;
+      j = rng.range(0, i);
+      keep = slot_order[i];
+      slot_order[i] = slot_order[j];
+      slot_order[j] = keep;
+    end
+
     runs        = 0;
-    seq    = 0;
+    seq         = 0;
     quads_total = 0;
-    while (runs < 2000) begin
+    batch       = 0;
+    while (runs < run_limit) begin
       int          order [4];
       logic [23:0] covered [4][$];
       logic [23:0] batch_tiles [$];
+      int          picks;
 
       // Sources of the batch in random order
       for (int i = 0; i < 4; i++) begin
@@ -1151,18 +1225,28 @@ module fred_tb;
       end
 
       // Tiles of each primitive, in walk order
+      picks = 0;
       for (int p = 0; p < 4; p++) begin
         int tiles;
         tiles = rng.range(1, 6);
-        for (int t = 0; t < tiles && runs < 2000; t++) begin
+        for (int t = 0; t < tiles && runs < run_limit; t++) begin
           logic [23:0] tile;
           bit          repeated;
-          if (rng.chance(1, 8)) begin
+          if (rng.chance(1, wide ? 16 : 8)) begin
             int a;
             a = rng.range(0, alias_y.size() - 1);
             tile = {alias_y[a], alias_x[a]};
-          end else begin
+          end else if (!wide) begin
             tile = {12'(rng.range(0, 15)), 12'(rng.range(0, 15))};
+          end else if (rng.chance(1, 16)) begin
+            tile = 24'(rng.next());
+          end else begin
+            logic [11:0] y, x;
+            if (!tile_in_slot((batch + picks) % 4, slot_order[batch % slots], y, x)) begin
+              fail($sformatf("no tile in slot %0d of qout%0d", slot_order[batch % slots], (batch + picks) % 4));
+            end
+            tile = {y, x};
+            picks++;
           end
           repeated = 0;
           for (int i = 0; i < covered[p].size(); i++) begin
@@ -1176,7 +1260,7 @@ module fred_tb;
         covered[p].sort();
         for (int i = 0; i < covered[p].size(); i++) begin
           int quads;
-          quads = rng.range(1, 64);
+          quads = rng.range(1, longest);
           quads_total += quads;
           send_run(order[p], covered[p][i][23:12], covered[p][i][11:0], 16'(seq + p), quads);
           batch_tiles.push_back(covered[p][i]);
@@ -1198,6 +1282,7 @@ module fred_tb;
         end
       end
       seq += 4;
+      batch++;
     end
 
     for (int s = 0; s < 4; s++) begin
@@ -1212,7 +1297,64 @@ module fred_tb;
     begin
       logic [31:0] stalls;
       read_value(TICKET_STALLS, stalls);
-      note($sformatf("%0d runs on %0d aliasing tiles, %0d ticket stall cycles", runs, alias_y.size(), stalls));
+      note($sformatf("%0d runs in %0d batches on %0d aliasing tiles, %0d ticket stall cycles, deepest ring %0d",
+                     runs, batch, alias_y.size(), stalls, model.deepest_ring));
+    end
+
+    // Every slot of every destination in turn: five tickets, the fifth
+    // waiting for the first retire, then five runs spaced so that each is
+    // looked up after the retire of the run before it
+    if (wide) begin
+      for (int x = 0; x < slots; x++) begin
+        logic [11:0] walk_y [4];
+        logic [11:0] walk_x [4];
+        int unsigned start;
+        for (int d = 0; d < 4; d++) begin
+          if (!tile_in_slot(d, x, walk_y[d], walk_x[d])) begin
+            fail($sformatf("no tile in slot %0d of qout%0d", x, d));
+          end
+        end
+        for (int r = 0; r < 4; r++) begin
+          for (int d = 0; d < 4; d++) begin
+            send_ticket(walk_y[d], walk_x[d], 16'(seq + 5 * d + r));
+          end
+        end
+        wait_cycles(40);
+        expect_read(STATUS, STATUS_EMPTY & ~32'hf00, $sformatf("four tickets in slot %0d of every destination", x));
+        for (int d = 0; d < 4; d++) begin
+          send_ticket(walk_y[d], walk_x[d], 16'(seq + 5 * d + 4));
+        end
+        start = cycle + 10;
+        for (int r = 0; r < 5; r++) begin
+          for (int d = 0; d < 4; d++) begin
+            send_run(d, walk_y[d], walk_x[d], 16'(seq + 5 * d + r), 1, start + 32'(12 * r));
+          end
+        end
+        drain(1000, $sformatf("ring walk through slot %0d", x));
+        seq += 20;
+      end
+      settle();
+      check_counters("after the ring walk");
+    end
+
+    // Every ring must have wrapped, and retired with a ticket behind
+    if (wide) begin
+      int unused, sparse, uncrowded;
+      unused    = 0;
+      sparse    = 0;
+      uncrowded = 0;
+      for (int d = 0; d < 4; d++) begin
+        for (int x = 0; x < slots; x++) begin
+          unused    += model.retires[d][x] == 0;
+          sparse    += model.retires[d][x] < 5;
+          uncrowded += model.crowded_retires[d][x] == 0;
+        end
+      end
+      note($sformatf("of %0d slots: %0d unused, %0d with fewer than 5 retires, %0d never retired with a ticket behind",
+                     4 * slots, unused, sparse, uncrowded));
+      if (sparse != 0 || uncrowded != 0 || model.deepest_ring < 4) begin
+        fail("wide tiles leave slots or full rings unexercised");
+      end
     end
   endtask
 
@@ -1273,7 +1415,9 @@ module fred_tb;
     check_counters("after the long runs");
     for (int d = 0; d < 4; d++) begin
       expect_read(CREDIT_WAIT0 + 12'(16 * d), 0, $sformatf("CREDIT_WAIT_%0d at one flit a cycle", d));
+      expect_read(TICKET_WAIT0 + 12'(16 * d), 0, $sformatf("TICKET_WAIT_%0d with tickets ahead", d));
     end
+    expect_read(TICKET_STALLS, 0, "with one ticket a slot");
   endtask
 
   // ==========================================================================
@@ -1285,104 +1429,224 @@ module fred_tb;
   // the two meet, the lookup is retried and the quad leaves one cycle later.
   localparam int RETRY_OFFSET = 2;
 
+  // Cycles from a ticket's transfer to the release of a quad that waited for it
+  localparam int TICKET_TO_RELEASE = 4;
+
   task automatic run_ticket_race();
     int          latency, second, gap;
-    int          offsets [$];
-    int          delays [$];
-    int          slope;
-    int unsigned wait_expected;
+    int unsigned wait_expected [4];
     logic [15:0] seq;
     logic [31:0] value;
-    bit          fits;
 
     power_on();
     enable_block();
     set_credit_delay(4, 4);
     lone_run(0, 1, 1, 100, 1, 1, latency, second, gap);
     seq = 101;
-    wait_expected = 0;
 
-    // Ticket held back against its quad, from well before to well after the head load
-    for (int k = -10; k <= 12; k++) begin
-      int unsigned start;
-      int          d;
-      d = model.dest_of(1, 1);
-      wait_cycles(10);
-      clear_traces();
-      trace_on = 1;
-      start = cycle + 12;
-      send_run(0, 1, 1, seq, 1, start);
-      send_ticket(1, 1, seq, 32'(int'(start) + k));
-      drain(600, $sformatf("ticket %0d cycles after its quad", k));
-      wait_cycles(2);
-      trace_on = 0;
-      offsets.push_back(int'(ticket_trace[0]) - int'(qin_trace[0][0]));
-      delays.push_back(int'(flit_trace[d][0] - qin_trace[0][0] - 1));
-      wait_expected += flit_trace[d][0] - qin_trace[0][0] - 1 - latency;
+    for (int d = 0; d < 4; d++) begin
+      int          offsets [$];
+      int          delays [$];
+      int          slope;
+      int          s;
+      bit          fits;
+      logic [11:0] tile_y, tile_x;
 
-      // The retried lookup cycle has no valid copy, so it is no ticket wait
-      if (offsets[offsets.size() - 1] == RETRY_OFFSET) begin
-        wait_expected -= 1;
+      // Tile (1, d) of each destination, fed by source d
+      s      = d;
+      tile_y = 1;
+      tile_x = 12'(d);
+      wait_expected[d] = 0;
+
+      // Ticket held back against its quad, from well before to well after the head load
+      for (int k = -10; k <= 12; k++) begin
+        int unsigned start;
+        wait_cycles(10);
+        clear_traces();
+        trace_on = 1;
+        start = cycle + 12;
+        send_run(s, tile_y, tile_x, seq, 1, start);
+        send_ticket(tile_y, tile_x, seq, 32'(int'(start) + k));
+        drain(600, $sformatf("qout%0d: ticket %0d cycles after its quad", d, k));
+        wait_cycles(2);
+        trace_on = 0;
+        offsets.push_back(int'(ticket_trace[0]) - int'(qin_trace[s][0]));
+        delays.push_back(int'(flit_trace[d][0] - qin_trace[s][0] - 1));
+        wait_expected[d] += flit_trace[d][0] - qin_trace[s][0] - 1 - latency;
+
+        // The retried lookup cycle has no valid copy, so it is no ticket wait
+        if (offsets[offsets.size() - 1] == RETRY_OFFSET) begin
+          wait_expected[d] -= 1;
+        end
+        seq++;
       end
-      seq++;
-    end
 
-    // The delay must be the idle latency or a fixed time after the ticket
-    slope = delays[delays.size() - 1] - offsets[offsets.size() - 1];
-    fits = 1;
-    foreach (offsets[i]) begin
-      int expected;
-      expected = (offsets[i] + slope > latency) ? offsets[i] + slope : latency;
-      if (offsets[i] == RETRY_OFFSET) begin
-        expected += 1;
+      // The delay must be the idle latency or a fixed time after the ticket
+      slope = delays[delays.size() - 1] - offsets[offsets.size() - 1];
+      fits = slope == TICKET_TO_RELEASE;
+      foreach (offsets[i]) begin
+        int expected;
+        expected = (offsets[i] + TICKET_TO_RELEASE > latency) ? offsets[i] + TICKET_TO_RELEASE : latency;
+        if (offsets[i] == RETRY_OFFSET) begin
+          expected += 1;
+        end
+        note($sformatf("qout%0d: ticket %0d cycles after its quad, quad left after %0d cycles", d, offsets[i], delays[i]));
+        fits &= delays[i] == expected;
       end
-      note($sformatf("ticket %0d cycles after its quad: quad left after %0d cycles", offsets[i], delays[i]));
-      fits &= delays[i] == expected;
-    end
-    if (!fits) begin
-      fail($sformatf("release is not max(%0d, ticket + %0d) across the sweep", latency, slope));
-    end
+      if (!fits) begin
+        fail($sformatf("qout%0d: release is not max(%0d, ticket + %0d) across the sweep", d, latency, TICKET_TO_RELEASE));
+      end
 
-    // Insert and retire on one slot, the next run's ticket swept across the marker's release
-    for (int j = -4; j <= 12; j++) begin
-      int unsigned start;
-      int          d;
-      int          first_gap;
-      d = model.dest_of(1, 1);
-      send_ticket(1, 1, seq);
-      wait_cycles(30);
-      clear_traces();
-      trace_on = 1;
-      start = cycle + 8;
-      send_run(0, 1, 1, seq, 1, start);
-      send_run(0, 1, 1, seq + 1, 1, start);
-      send_ticket(1, 1, seq + 1, 32'(int'(start) + 1 + j));
-      drain(600, $sformatf("next ticket %0d cycles after the marker", j));
-      wait_cycles(2);
-      trace_on = 0;
-      first_gap = int'(flit_trace[d][2]) - int'(flit_trace[d][1]);
-      wait_expected += first_gap - 1;
-      note($sformatf("next ticket %0d cycles after the marker's ingress: next quad %0d cycles after the marker",
-               int'(ticket_trace[0]) - int'(qin_trace[0][1]), first_gap));
-      seq += 2;
-    end
+      // Insert and retire on one slot, the next run's ticket swept across the marker's release
+      for (int j = -4; j <= 12; j++) begin
+        int unsigned start;
+        int          first_gap;
+        int          first_delay;
+        int          first_expected;
+        send_ticket(tile_y, tile_x, seq);
+        wait_cycles(30);
+        clear_traces();
+        trace_on = 1;
+        start = cycle + 8;
+        send_run(s, tile_y, tile_x, seq, 1, start);
+        send_run(s, tile_y, tile_x, seq + 1, 1, start);
+        send_ticket(tile_y, tile_x, seq + 1, 32'(int'(start) + 1 + j));
+        drain(600, $sformatf("qout%0d: next ticket %0d cycles after the marker", d, j));
+        wait_cycles(2);
+        trace_on = 0;
+        first_gap = int'(flit_trace[d][2]) - int'(flit_trace[d][1]);
+        wait_expected[d] += first_gap - 1;
 
-    // A full ring, where a fifth ticket waits for the first retire
-    for (int i = 0; i < 5; i++) begin
-      send_ticket(1, 1, seq + 16'(i));
+        // An insert of the next ticket on the lookup's edge repeats the lookup
+        // of the first quad, whose own ticket sits in an older lane
+        first_delay    = int'(flit_trace[d][0] - qin_trace[s][0] - 1);
+        first_expected = (int'(ticket_trace[0]) - int'(qin_trace[s][0]) == RETRY_OFFSET) ? latency + 1 : latency;
+        if (first_delay != first_expected) begin
+          fail($sformatf("qout%0d: next ticket %0d cycles after the first quad, first quad left after %0d cycles, expected %0d",
+                         d, int'(ticket_trace[0]) - int'(qin_trace[s][0]), first_delay, first_expected));
+        end
+        note($sformatf("qout%0d: next ticket %0d cycles after the marker's ingress, next quad %0d cycles after the marker",
+                       d, int'(ticket_trace[0]) - int'(qin_trace[s][1]), first_gap));
+        seq += 2;
+      end
+
+      // A full ring, where a fifth ticket waits for the first retire
+      for (int i = 0; i < 5; i++) begin
+        send_ticket(tile_y, tile_x, seq + 16'(i));
+      end
+      wait_cycles(40);
+      for (int i = 0; i < 5; i++) begin
+        send_run(s, tile_y, tile_x, seq + 16'(i), 2);
+      end
+      drain(600, $sformatf("qout%0d: full ring", d));
+      seq += 5;
     end
-    wait_cycles(40);
-    for (int i = 0; i < 5; i++) begin
-      send_run(0, 1, 1, seq + 16'(i), 2);
-    end
-    drain(600, "full ring");
-    seq += 5;
 
     settle();
     check_counters("after the ticket race");
-    read_value(TICKET_WAIT0 + 12'(16 * model.dest_of(1, 1)), value);
-    if (value != wait_expected) begin
-      fail($sformatf("TICKET_WAIT_%0d %0d, expected %0d from the release times", model.dest_of(1, 1), value, wait_expected));
+    for (int d = 0; d < 4; d++) begin
+      read_value(TICKET_WAIT0 + 12'(16 * d), value);
+      if (value != wait_expected[d]) begin
+        fail($sformatf("TICKET_WAIT_%0d %0d, expected %0d from the release times", d, value, wait_expected[d]));
+      end
+      expect_read(CREDIT_WAIT0 + 12'(16 * d), 0, $sformatf("CREDIT_WAIT_%0d after the ticket race", d));
+    end
+
+    // Lookups that meet at each destination
+    for (int d = 0; d < 4; d++) begin
+      lookup_crowd(d, seq);
+    end
+  endtask
+
+  // Heads of one destination wait for lookups in the same few cycles. Each
+  // source sends up to three runs of tiles in distinct slots, so that entries
+  // behind a head need lookups of their own, and each run's ticket is either
+  // ahead or arrives a few cycles after its record. A ticket two cycles behind
+  // its record forces a repeated lookup, which holds back the lookups of the
+  // entries behind it. Every run has its own sequence, so a copy loaded from
+  // another slot never matches.
+  task automatic lookup_crowd(int d, ref logic [15:0] seq);
+    logic [11:0] tile_y [4][3];
+    logic [11:0] tile_x [4][3];
+    int          slots [$];
+    int          delays [6] = '{1, 2, 2, 3, 4, 6};
+    int          candidate;
+
+    // Twelve tiles in distinct slots, their ring pointers spread
+    candidate = 0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        int slot;
+        do begin
+          tile_of_dest(d, 2, candidate, tile_y[i][j], tile_x[i][j]);
+          slot = model.slot_of(tile_y[i][j], tile_x[i][j]);
+          candidate++;
+        end while (slot inside {slots});
+        slots.push_back(slot);
+        while (model.retires[d][slot] % 4 != (i + j + 1) % 4) begin
+          send_ticket(tile_y[i][j], tile_x[i][j], seq);
+          send_run(i, tile_y[i][j], tile_x[i][j], seq, 0, cycle + 10);
+          drain(300, $sformatf("qout%0d: run through slot %0d", d, slot));
+          seq++;
+        end
+      end
+    end
+
+    for (int c = 0; c < 200; c++) begin
+      int          runs [4];
+      int          ahead [4];
+      int          offset [4];
+      int          late [4][3];
+      int unsigned start;
+      string       what;
+
+      // Sources taking part, at least two
+      do begin
+        for (int i = 0; i < 4; i++) begin
+          runs[i] = rng.chance(1, 4) ? 0 : rng.range(1, 3);
+        end
+      end while ((runs[0] > 0) + (runs[1] > 0) + (runs[2] > 0) + (runs[3] > 0) < 2);
+
+      // A source's tickets stay in the order of its runs
+      what = $sformatf("qout%0d case %0d:", d, c);
+      for (int i = 0; i < 4; i++) begin
+        offset[i] = rng.range(0, 3);
+        ahead[i]  = rng.range(0, runs[i]);
+        for (int j = 0; j < runs[i]; j++) begin
+          late[i][j] = (j < ahead[i]) ? 0 : delays[rng.range(0, 5)] + j;
+          if (j > ahead[i] && late[i][j] < late[i][j - 1]) begin
+            late[i][j] = late[i][j - 1];
+          end
+        end
+        if (runs[i] > 0) begin
+          what = {what, $sformatf(" qin%0d at %0d with %0d runs, %0d tickets ahead", i, offset[i], runs[i], ahead[i])};
+        end
+      end
+
+      // Tickets ahead first, then the late ones in time order
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < ahead[i]; j++) begin
+          send_ticket(tile_y[i][j], tile_x[i][j], seq + 16'(3 * i + j));
+        end
+      end
+      wait_cycles(12);
+      start = cycle + 4;
+      for (int t = 1; t <= 3 + 6 + 2; t++) begin
+        for (int i = 0; i < 4; i++) begin
+          for (int j = ahead[i]; j < runs[i]; j++) begin
+            if (offset[i] + late[i][j] == t) begin
+              send_ticket(tile_y[i][j], tile_x[i][j], seq + 16'(3 * i + j), start + 32'(t));
+            end
+          end
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < runs[i]; j++) begin
+          send_run(i, tile_y[i][j], tile_x[i][j], seq + 16'(3 * i + j), rng.range(0, 1), start + 32'(offset[i]));
+        end
+      end
+      drain(300, what);
+      seq += 12;
     end
   endtask
 
@@ -1445,6 +1709,9 @@ module fred_tb;
     report_window("shared_slot_quads_per_cycle", 0.0);
     settle();
     check_counters("after the shared slot runs");
+    for (int d = 0; d < 4; d++) begin
+      expect_read(CREDIT_WAIT0 + 12'(16 * d), 0, $sformatf("CREDIT_WAIT_%0d at four cycles of turnaround", d));
+    end
   endtask
 
   // ==========================================================================
@@ -1836,15 +2103,40 @@ module fred_tb;
     wait_cycles(10);
     expect_read(STATUS, STATUS_EMPTY, "after the ticket");
 
-    // A queue full, the rest held at the ingress
-    d = model.dest_of(3, 7);
-    send_run(3, 3, 7, 302, 90);
-    wait_cycles(150);
-    expect_read(STATUS, STATUS_EMPTY & ~(32'h10 << d) & ~32'h8, "full queue");
-    send_ticket(3, 7, 302);
-    drain(1000, "full queue");
-    wait_cycles(10);
-    expect_read(STATUS, STATUS_EMPTY, "after the full queue");
+    // One record of each source at each destination
+    for (d = 0; d < 4; d++) begin
+      for (s = 0; s < 4; s++) begin
+        logic [11:0] tile_y, tile_x;
+        logic [15:0] seq;
+        tile_of_dest(d, 8, s, tile_y, tile_x);
+        seq = 16'(400 + 4 * d + s);
+        write_ctrl(CTRL_RUN & ~(32'h100 << d));
+        send_run(s, tile_y, tile_x, seq, 0);
+        wait_cycles(30);
+        expect_read(STATUS, STATUS_EMPTY & ~(32'h10 << d), $sformatf("marker of qin%0d at disabled qout%0d", s, d));
+        write_ctrl(CTRL_RUN);
+        wait_cycles(30);
+        expect_read(STATUS, STATUS_EMPTY & ~(32'h10 << d), $sformatf("marker of qin%0d waiting for its ticket at qout%0d", s, d));
+        send_ticket(tile_y, tile_x, seq);
+        drain(500, $sformatf("marker of qin%0d at qout%0d", s, d));
+        wait_cycles(10);
+        expect_read(STATUS, STATUS_EMPTY, $sformatf("after the marker of qin%0d at qout%0d", s, d));
+      end
+    end
+
+    // A queue full, the rest held at the ingress of each source in turn
+    for (s = 0; s < 4; s++) begin
+      logic [11:0] tile_y, tile_x;
+      d = (s + 1) % 4;
+      tile_of_dest(d, 12, s, tile_y, tile_x);
+      send_run(s, tile_y, tile_x, 16'(420 + s), 90);
+      wait_cycles(150);
+      expect_read(STATUS, STATUS_EMPTY & ~(32'h10 << d) & ~(32'h1 << s), $sformatf("queue of qin%0d at qout%0d full", s, d));
+      send_ticket(tile_y, tile_x, 16'(420 + s));
+      drain(1000, $sformatf("full queue of qin%0d", s));
+      wait_cycles(10);
+      expect_read(STATUS, STATUS_EMPTY, $sformatf("after the full queue of qin%0d", s));
+    end
 
     // Six tickets for one slot. The fifth waits at the insert stage and the
     // sixth is held in the ticket pipeline behind it.
@@ -2342,6 +2634,7 @@ module fred_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    wide = $test$plusargs("wide");
     void'($value$plusargs("period_ns=%f", period_ns));
 
     // Each run sets its own phase between the two clocks
@@ -2427,6 +2720,8 @@ module fred_tb;
         if (!model.drained()) begin
           fail("traffic left in the block at the end of the run");
           show_leftovers();
+        end else begin
+          check_end_state();
         end
         finish_bench();
       end

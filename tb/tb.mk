@@ -20,7 +20,7 @@ TB_LOGS      := $(TB_DIR)/logs
 # One entry a run, plusargs joined by commas
 TB_RUNS := test=workload test=latency test=random test=long_run test=ticket_race \
            test=shared_slot test=credits test=registers test=core_reset \
-           test=fabric_reset test=both_resets test=random,seed=2
+           test=fabric_reset test=both_resets test=random,seed=2,wide
 
 TB_RESET_RUNS  := test=core_reset test=fabric_reset test=both_resets
 TB_RESET_SEEDS := 1 2 3
