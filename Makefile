@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Build of fred from RTL to placed layout
+# Build of fred from RTL to GDS and its sign-off
 # ----------------------------------------------------------------------------
 
 TOP        := fred
@@ -10,6 +10,8 @@ LAYOUT_DIR := $(BUILD)/layout
 REPORT_DIR := $(BUILD)/reports
 LOG_DIR    := $(BUILD)/logs
 STAMP_DIR  := $(BUILD)/stamps
+FINAL_DIR  := $(BUILD)/final
+SIGNOFF_DIR := build/signoff-full
 
 RTL_FILES  ?= rtl/fred_pkg.sv $(filter-out rtl/fred_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES  := constraints/func.sdc constraints/scan.sdc /opt/signoff/sdc.tcl
@@ -21,11 +23,13 @@ REFERENCE_LIBS := $(shell tclsh flow/kit_files.tcl slow_libs macro_lib 2>/dev/nu
 THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 include tools/tools.mk
--include model/model.mk tb/tb.mk
+.DEFAULT_GOAL := all
+-include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk
 
-.PHONY: all synth floorplan place ci ci-flow equivalence early floorplan-check \
-        floorplan-check-fault ci-checks-fault run-floorplan-check run-ci-checks \
-        picture clean-flow FORCE
+.PHONY: all synth floorplan place tree global-route route final gds signoff \
+        signoff-timing ci ci-flow equivalence early floorplan-check final-check \
+        final-check-fault floorplan-check-fault ci-checks-fault run-floorplan-check \
+        run-final-check run-ci-checks picture clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -61,6 +65,18 @@ $(STAMP_DIR)/ci_checks.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/5_scan_stitch.odb flow/ci_checks.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/detail_place.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/clock_tree.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.odb flow/clock_tree.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/global_route.sha: $(LAYOUT_DIR)/7_clock_tree.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/7_clock_tree.odb flow/global_route.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/detail_route.sha: $(LAYOUT_DIR)/8_global_route.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/8_global_route.odb flow/detail_route.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/finish.sha: $(LAYOUT_DIR)/9_detail_route.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/9_detail_route.odb flow/finish.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/gds.sha: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call input_hash,$(FINAL_DIR)/$(TOP).def flow/merge_gds.py flow/settings.tcl,$(shell klayout -v 2>/dev/null))
+$(STAMP_DIR)/final_check.sha: $(FINAL_DIR)/$(TOP).def FORCE
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/10_finish.odb checks/floorplan_check.tcl $(FLOW_BASE),$(LAYOUT_VERSION))
 $(STAMP_DIR)/equivalence.sha: $(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 $(STAMP_DIR)/floorplan_check.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
@@ -120,6 +136,74 @@ $(LAYOUT_DIR)/6_detail_place.odb: $(STAMP_DIR)/detail_place.sha
 $(LAYOUT_DIR)/6_detail_place.def: $(LAYOUT_DIR)/6_detail_place.odb
 	@test -f $@
 
+tree: $(LAYOUT_DIR)/7_clock_tree.odb
+
+$(LAYOUT_DIR)/7_clock_tree.odb: $(STAMP_DIR)/clock_tree.sha
+	$(call run_layout,flow/clock_tree.tcl,$(LAYOUT_DIR)/6_detail_place.odb,$@,$(LOG_DIR)/7_clock_tree.log)
+	@cat $(REPORT_DIR)/tree_slack.rpt
+
+global-route: $(LAYOUT_DIR)/8_global_route.odb
+
+$(LAYOUT_DIR)/8_global_route.odb: $(STAMP_DIR)/global_route.sha
+	$(call run_layout,flow/global_route.tcl,$(LAYOUT_DIR)/7_clock_tree.odb,$@,$(LOG_DIR)/8_global_route.log)
+	@cat $(REPORT_DIR)/global_route_slack.rpt
+
+route: $(LAYOUT_DIR)/9_detail_route.odb
+
+$(LAYOUT_DIR)/9_detail_route.odb: $(STAMP_DIR)/detail_route.sha
+	$(call run_layout,flow/detail_route.tcl,$(LAYOUT_DIR)/8_global_route.odb,$@,$(LOG_DIR)/9_detail_route.log)
+	@cat $(REPORT_DIR)/route_drc_count.rpt
+
+final: $(FINAL_DIR)/$(TOP).def
+
+# The finish stage writes the hand-off views beside its database.
+$(LAYOUT_DIR)/10_finish.odb: $(STAMP_DIR)/finish.sha
+	@mkdir -p $(FINAL_DIR)
+	$(call run_layout,flow/finish.tcl,$(LAYOUT_DIR)/9_detail_route.odb,$@,$(LOG_DIR)/10_finish.log,FLOW_FINAL=$(FINAL_DIR)/$(TOP))
+	@cat $(REPORT_DIR)/final_slack.rpt
+
+$(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/10_finish.odb
+	@test -f $@
+
+gds: $(FINAL_DIR)/$(TOP).gds
+
+GDS_LEFS   := $(shell tclsh flow/kit_files.tcl tech_lef cell_lefs macro_lef 2>/dev/null)
+GDS_CELLS  := $(shell tclsh flow/kit_files.tcl gds_files 2>/dev/null)
+GDS_TECH   := $(shell tclsh flow/kit_files.tcl gds_layer_tech 2>/dev/null)
+GDS_EMPTY  := $(shell tclsh flow/kit_files.tcl gds_allow_empty 2>/dev/null)
+
+$(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.sha
+	QT_QPA_PLATFORM=offscreen timeout 1200 klayout -zz -rd top=$(TOP) \
+	  -rd def=$(FINAL_DIR)/$(TOP).def -rd out=$@ -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd allow_empty='$(GDS_EMPTY)' \
+	  -r flow/merge_gds.py > $(LOG_DIR)/merge_gds.log 2>&1 || { tail -20 $(LOG_DIR)/merge_gds.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/merge_gds.log
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off of the routed layout, then the project's own checks,
+# to which other makefiles may add; every one runs, and any failure fails
+# the target.
+SIGNOFF_CHECKS += final-check scan-shift
+
+signoff: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(LOG_DIR)
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1 || status=1; \
+	tail -n 60 $(LOG_DIR)/signoff.log; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Slack and electrical checks alone, for a new layout between whole runs
+signoff-timing: $(FINAL_DIR)/$(TOP).def
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-timing \
+	  > $(LOG_DIR)/signoff_timing.log 2>&1 || { tail -40 $(LOG_DIR)/signoff_timing.log; exit 1; }
+	@tail -n 20 $(LOG_DIR)/signoff_timing.log
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -154,6 +238,16 @@ $(STAMP_DIR)/floorplan_check.ok: $(STAMP_DIR)/floorplan_check.sha
 	cp $< $@
 
 
+# The floorplan and scan targets held to the routed layout
+final-check: $(STAMP_DIR)/final_check.ok
+
+$(STAMP_DIR)/final_check.ok: $(STAMP_DIR)/final_check.sha
+	rm -f $@
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/10_finish.odb,,$(LOG_DIR)/floorplan_check_routed.log,CHECK_STAGE=routed)
+	@cat $(REPORT_DIR)/floorplan_check_routed.rpt
+	cp $< $@
+
+
 early: $(STAMP_DIR)/early.ok
 
 $(STAMP_DIR)/early.ok: $(STAMP_DIR)/early.sha
@@ -164,7 +258,7 @@ $(STAMP_DIR)/early.ok: $(STAMP_DIR)/early.sha
 	cp $< $@
 
 
-ci: ci-flow equivalence floorplan-check early
+ci: function ci-flow equivalence floorplan-check early
 
 # Each fault case breaks a copy of the layout or of the constraints; the
 # target passes only if the check then fails.
@@ -185,6 +279,16 @@ ci-checks-fault: $(LAYOUT_DIR)/5_scan_stitch.odb
 	  echo "flow checks passed a constraint that matches nothing"; exit 1; \
 	else echo "flow checks failed on the unmatched constraint, as they must"; fi
 
+final-check-fault: $(LAYOUT_DIR)/10_finish.odb
+	@mkdir -p $(BUILD)/fault
+	$(call run_layout,tests/cases/routed_faults.tcl,$<,$(BUILD)/fault/routed.odb,$(LOG_DIR)/routed_faults.log)
+	@if $(MAKE) --no-print-directory run-final-check DATABASE=$(BUILD)/fault/routed.odb; then \
+	  echo "floorplan check passed a broken routed layout"; exit 1; \
+	else echo "floorplan check failed on the broken routed layout, as it must"; fi
+
+run-final-check:
+	$(call run_layout,checks/floorplan_check.tcl,$(DATABASE),,$(LOG_DIR)/final_check_fault.log,CHECK_STAGE=routed FLOW_REPORTS=$(BUILD)/fault)
+
 run-floorplan-check:
 	$(call run_layout,checks/floorplan_check.tcl,$(DATABASE),,$(LOG_DIR)/floorplan_check_fault.log,CHECK_STAGE=placed FLOW_REPORTS=$(BUILD)/fault)
 
@@ -196,7 +300,13 @@ run-ci-checks:
 # Picture
 # ============================================================================
 
-picture: doc/images/placed.png
+picture: doc/images/placed.png doc/images/routed.png
+
+doc/images/routed.png: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 FLOW_IMAGE_HIDE='M5 M6 M7' \
+	  timeout 600 openroad -exit -no_init flow/picture.tcl > $(LOG_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture_routed.log; exit 1; }
 
 doc/images/placed.png: $(LAYOUT_DIR)/6_detail_place.def flow/picture.tcl
 	@mkdir -p doc/images

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Run in the layout tool from the project root. FLOW_IN names the database,
-# CHECK_STAGE is floorplan (before placement, scan flops swapped in) or
-# placed, and FLOW_REPORTS the folder of the report. Any fault, or a step
+# CHECK_STAGE is floorplan (before placement, scan flops swapped in), placed
+# or routed, and FLOW_REPORTS the folder of the report. Any fault, or a step
 # that cannot be made, ends the run with exit 1.
 
 source flow/settings.tcl
@@ -37,8 +37,8 @@ proc figure {name value} {
   lappend ::figures [format "%-34s %s" $name $value]
 }
 
-if {$stage ni {floorplan placed}} {
-  error "floorplan check: CHECK_STAGE is '$stage', not floorplan or placed"
+if {$stage ni {floorplan placed routed}} {
+  error "floorplan check: CHECK_STAGE is '$stage', not floorplan, placed or routed"
 }
 
 set_thread_count $flow_threads
@@ -107,8 +107,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $size}]
     continue
   }
+  if {[$master isFiller]} continue
   set cell_area [expr {$cell_area + $size}]
-  if {[$master getType] eq "CORE_WELLTAP" || [$master isFiller]} continue
+  if {[$master getType] eq "CORE_WELLTAP"} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
@@ -351,6 +352,47 @@ foreach net [$block getNets] {
   }
 }
 
+# Every routed wire and via of a signal net stays within the signal layers.
+proc shape_level {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} { set via [$shape getVia] }
+    return [[$via getTopLayer] getRoutingLevel]
+  }
+  [$shape getTechLayer] getRoutingLevel
+}
+
+if {$stage eq "routed"} {
+  set routed 0
+  set above 0
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    $shapes begin $wire
+    set highest 0
+    while {[$shapes next $shape]} {
+      set highest [expr {max($highest, [shape_level $shape])}]
+    }
+    if {$highest > $top_level} {
+      incr above
+      if {$above <= 5} {
+        fault layers "signal net [plain [$net getName]] is routed above $top_signal_layer"
+      }
+    }
+  }
+  if {$above > 5} {
+    fault layers "[expr {$above - 5}] more signal nets routed above $top_signal_layer"
+  }
+  figure "routed signal nets" $routed
+  if {$routed == 0} {
+    fault layers "the routed layout holds no signal wire"
+  }
+}
+
 # ============================================================================
 # Scan chains
 # ============================================================================
@@ -374,7 +416,7 @@ proc successors {net} {
       set pin [[$iterm getMTerm] getName]
       if {($pin eq "SI" && [regexp {^SDFH} $master]) || ($pin eq "D" && $master eq $::scan_lockup_master)} {
         lappend next $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -387,7 +429,7 @@ proc successors {net} {
   list $next $ends
 }
 
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   set clock_of {}
   foreach clock {clk_core clk_fabric} {
     foreach cell [all_registers -clock $clock -cells] {
@@ -488,7 +530,7 @@ if {$stage eq "placed"} {
 # Each destination's release region spans its quarter from the bottom of its
 # scoreboard macro to the staging row; the density is that of the standard
 # cells over the room that the rows leave there.
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   for {set dest 0} {$dest < 4} {incr dest} {
     if {![dict exists $boards $dest] || ![dict exists $staging $dest,0,lo]} continue
     set lx [expr {round(($core_lx + $dest * $quarter) * $dbu)}]
@@ -506,7 +548,7 @@ if {$stage eq "placed"} {
     }
     set used 0.0
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
+      if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
       lassign [$inst getLocation] x y
       if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
         set used [expr {$used + [area [$inst getBBox]]}]

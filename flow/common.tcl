@@ -32,6 +32,37 @@ proc read_constraints {} {
   read_sdc $::flow_sdc
 }
 
+# Stages from the clock tree on time every mode at each corner of
+# timing_corners, one scene each (ss_func, ff_scan and so on). The
+# constraints are read with ::clock_tree_built as given.
+proc open_scenes {tree_built} {
+  set_thread_count $::flow_threads
+  set ::clock_tree_built $tree_built
+  set libraries {}
+  dict for {corner kit_corner} $::timing_corners {
+    dict set libraries $corner [concat [kit_libraries $kit_corner] [list $::macro_lib]]
+    foreach lib [kit_libraries $kit_corner] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $::macro_lib
+  read_db $::env(FLOW_IN)
+  read_scene_constraints
+  dict for {corner files} $libraries {
+    foreach {mode sdc} $::flow_modes {
+      define_scene ${corner}_$mode -mode $mode -liberty $files
+    }
+  }
+  source $::rc_script
+  set_dont_use $::pnr_dont_use
+}
+
+proc read_scene_constraints {} {
+  foreach {mode sdc} $::flow_modes {
+    read_sdc -mode $mode $sdc
+  }
+}
+
 proc save_stage {{with_def 0}} {
   if {[llength [[ord::get_db_block] getGlobalConnects]]} {
     global_connect
@@ -44,6 +75,20 @@ proc save_stage {{with_def 0}} {
 
 proc stage_report {name} {
   return [file join $::env(FLOW_REPORTS) $name]
+}
+
+# Setup and hold of every scene, worst first, in one short report
+proc report_scene_slack {name} {
+  set report [open [stage_report $name] w]
+  puts $report [format "%-10s %10s %12s %10s" scene "setup (ps)" "TNS (ps)" "hold (ps)"]
+  foreach scene [sta::scenes] {
+    set scene_name [$scene name]
+    set setup [worst_slack -max -scene $scene_name]
+    set hold  [worst_slack -min -scene $scene_name]
+    set tns   [total_negative_slack -max -scene $scene_name]
+    puts $report [format "%-10s %10.1f %12.1f %10.1f" $scene_name $setup $tns $hold]
+  }
+  close $report
 }
 
 # The scan twin of a plain flop, of the same drive and threshold

@@ -92,6 +92,30 @@ set m4_origin  [microns [lindex [$m4_grid getGridY] 0]]
 set m4_pitch   0.048
 set pin_offset 0.060
 
+# The M5 tracks cross the pin column of a macro in a different place for
+# every site of its origin. Where one runs through the middle of the pins,
+# the router stacks vias on them and cannot clear the spacing, so the origin
+# is moved by whole sites until the pin edge lies pin_phase of a track pitch
+# past the track before it.
+set m5_grid    [$block findTrackGrid [[$db getTech] findLayer M5]]
+set m5_origin  [microns [lindex [$m5_grid getGridX] 0]]
+set m5_pitch   0.048
+set pin_phase  0.375
+
+proc site_shift {pin_x} {
+  set best 0
+  set nearest 1.0
+  for {set sites 0} {$sites < 8} {incr sites} {
+    set track [expr {($pin_x + $sites * $::site_width - $::m5_origin) / $::m5_pitch}]
+    set miss [expr {abs($track - floor($track) - $::pin_phase)}]
+    if {$miss < $nearest - 1e-6} {
+      set best $sites
+      set nearest $miss
+    }
+  }
+  expr {$best * $::site_width}
+}
+
 proc on_site {x} {
   expr {$::core_lx + round(($x - $::core_lx) / $::site_width) * $::site_width}
 }
@@ -119,17 +143,20 @@ foreach inst [$block getInsts] {
     error "floorplan: macro $name belongs to no destination"
   }
   if {[regexp {u_stage.*u_ram_p(\d)_(lo|hi)} $plain -> pair half]} {
-    set left [expr {$core_lx + (2 * $dest + $pair) * $pair_pitch + $pair_gap / 2.0}]
+    set left [on_site [expr {$core_lx + (2 * $dest + $pair) * $pair_pitch + $pair_gap / 2.0}]]
+    set right [on_site [expr {$left + $ram_width + $pair_channel}]]
+    set shift [site_shift $right]
     if {$half eq "lo"} {
-      set x [on_site $left]
+      set x [expr {$left + $shift}]
       set orient MY
     } else {
-      set x [on_site [expr {$left + $ram_width + $pair_channel}]]
+      set x [expr {$right + $shift}]
       set orient R0
     }
     set y $staging_y
   } elseif {[regexp {u_board} $plain]} {
     set x [on_site [expr {$core_lx + ($dest + 0.5) * $core_width / 4.0 - $ram_width / 2.0}]]
+    set x [expr {$x + [site_shift $x]}]
     set y $board_y
     set orient R0
   } else {

@@ -56,6 +56,33 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # ============================================================================
+# Strap slivers
+# ============================================================================
+
+# Where the macro grids of two neighbouring pairs meet in the gap between
+# them, pdngen clips a macro strap to a sliver one via wide, which still
+# feeds the short rows there. The sliver ends flush with its last via and
+# misses the M5 end enclosure, so it is drawn again a little longer.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set min_dbu  [expr {round([lindex $macro_straps 1] * $dbu)}]
+set overhang [expr {round(0.020 * $dbu)}]
+set slivers  0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= $min_dbu} continue
+      set layer [$box getTechLayer]
+      set area  [list [$box xMin] [expr {[$box yMin] - $overhang}] [$box xMax] [expr {[$box yMax] + $overhang}]]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer {*}$area STRIPE
+      incr slivers
+    }
+  }
+}
+puts "power grid: $slivers strap slivers lengthened"
+
+# ============================================================================
 # Checks
 # ============================================================================
 

@@ -23,7 +23,7 @@ set platform_dir $flow_home/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set lef_dir      $platform_dir/lef
 
-# LVT carries the flops and the clock cells, SLVT is allowed on late paths.
+# LVT carries the flops, SLVT the clock buffers and late paths.
 set vt_flavours  {LVT SLVT}
 
 proc kit_libraries {corner} {
@@ -52,6 +52,7 @@ set cell_lefs    [list \
 set slow_libs    [kit_libraries SS]
 
 set rc_script     $platform_dir/setRC.tcl
+set rcx_rules     $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # ============================================================================
@@ -107,16 +108,20 @@ set pin_layer_west     M4
 set supply_layers      {M8 M9}
 set supply_pin_layer   M9
 
+# The macro view draws about 7.7 mW a macro from its clock pins alone, so
+# the core M5 straps, the M8 and M9 mesh and the macro straps stand two,
+# four and two times as dense as in the first grid, to bring the static
+# drop down.
 # layer   width   spacing  pitch   offset
 set grid_straps {
-  M5      0.120   0.072    5.400   0.300
+  M5      0.120   0.072    2.700   0.300
   M6      0.288   0.096    5.400   0.513
   M7      0.544   0.256    10.800  2.700
-  M8      1.600   1.000    21.600  5.400
-  M9      1.600   1.000    21.600  5.400
+  M8      1.600   1.000    5.400   5.400
+  M9      1.600   1.000    5.400   5.400
 }
 set macro_straps {
-  M5      0.120   0.072    2.160   0.540
+  M5      0.120   0.072    1.080   0.540
 }
 
 # Cut pitches that keep the stacked vias apart as the deck asks
@@ -143,6 +148,65 @@ set pnr_dont_use       $synth_dont_use
 set place_density      0.60
 set place_seed         1
 set place_setup_margin 0.0
+
+# ============================================================================
+# Timing scenes
+# ============================================================================
+
+# From the clock tree on, every stage times both modes at the slow and the
+# fast corner; the macro's typical view serves both corners.
+set timing_corners     {ss SS ff FF}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Ports switch through a buffer of their own, which the electrical check asks.
+set port_buffer        BUFx4_ASAP7_75t_L
+
+# The tree is built of SLVT buffers, which keep the insertion of clk_core
+# under 300 ps where LVT ones reach 330 ps.
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_wire_layer   M5
+set clock_max_skew     30
+set clock_max_slew     70
+set macro_clock_pins   {wclk rclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_SL
+set macro_clock_lead   2
+set tree_delay_buffer  BUFx4_ASAP7_75t_L
+set balance_margin     10
+
+set tree_setup_margin  10
+set tree_hold_margin   5
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_adjustment {
+  M2      0.30
+  M3      0.20
+  M4      0.20
+  M5      0.10
+  M6      0.10
+  M7      0.10
+}
+set route_setup_margin 5
+set route_hold_margin  10
+set route_time_limit   1500
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set filler_masters     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_files [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_layer_tech     $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty    {fakeregfile_.*}
 
 # ============================================================================
 # Trials

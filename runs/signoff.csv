@@ -1,0 +1,21 @@
+name,figure,value
+fred,bench_cycles,35524
+fred,bench_idle_latency_cycles,7
+fred,bench_quads_per_cycle,3.861
+fred,bench_random_quads_per_cycle,1.976
+fred,bench_shared_slot_quads_per_cycle,1.057
+fred,bench_window_end_ns,27532.6
+fred,bench_window_start_ns,3361.1
+fred,cell_area_um2,11018.6
+fred,core_area_um2,29960
+fred,die_area_um2,31515.5
+fred,excepted_endpoints,202
+fred,exceptions,11
+fred,hold_slack_ns,0.002742
+fred,max_delays_ns,0.889
+fred,period_ns,0.889
+fred,power_mw,176.076
+fred,setup_slack_ns,0.041495
+fred,synth_cells,57045
+fred,timed_endpoints,75387
+fred,wire_length_um,1.09942e+06
