@@ -186,7 +186,7 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.sha
 # The whole sign-off of the routed layout, then the project's own checks,
 # to which other makefiles may add; every one runs, and any failure fails
 # the target.
-SIGNOFF_CHECKS += final-check scan-shift
+SIGNOFF_CHECKS += final-check scan-shift bench-4state
 
 signoff: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(LOG_DIR)

@@ -5,6 +5,9 @@ Sherman-FRED fragment redistributor
 1 Design
 ========
 
+The RTL is frozen at commit beda6db. Later changes of function, such as the
+release throttle, are made as ECOs on the routed database of this design.
+
 Sherman-FRED sits on the raster die of a multi-die GPU, between four fine
 rasterizers (sources 0 to 3) and four die-to-die adapters (destinations 0 to
 3). It switches 128-bit quad records through a 4x4 crossbar into a staging
@@ -303,7 +306,13 @@ of one chain behind a lockup latch. ``scan_en`` gets a buffer tree.
 The grid has M1 and M2 followpins, M5 and M6 straps, M7 straps and an M8 and
 M9 mesh carrying the supply pins. Each macro gets M5 straps down to its M4
 supply pins. The static IR drop is at most 2% of the supply per rail, with
-1.5 mW added for each macro.
+1.5 mW for each macro at full activity. The kit's view of the macro charges
+1.345 pJ on every edge of each of its two clock pins, about 7.7 mW a macro,
+which is not the figure of the specification, so the sign-off reads a copy of
+that view without its internal power tables (made at build time by
+``signoff/macro_power_view.tcl``) and adds the 1.5 mW to each instance. Every
+power and IR figure rests on that assumption and on a typical-only macro
+view, so it is an estimate.
 
 8 Size
 ======

@@ -62,6 +62,11 @@ set core_height [expr {$core_width / $core_aspect}]
 set sites       [expr {int(round($core_width / $site_width))}]
 set rows        [expr {int(round($core_height / $row_height))}]
 
+# Once frozen, the outline no longer follows the netlist
+if {[llength $frozen_outline] == 2} {
+  lassign $frozen_outline sites rows
+}
+
 initialize_floorplan -site $place_site -rows $rows -sites $sites -core_space $core_margin
 source $tracks_script
 align_tracks

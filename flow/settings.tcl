@@ -84,6 +84,10 @@ set place_site         asap7sc7p5t
 set core_utilization   0.52
 set core_aspect        1.6
 set core_margin        2.16
+
+# Outline frozen with the RTL: core 218.862 x 136.890 um (sites x rows), 52%
+# of the LEF area of the synthesized netlist with scan flops and taps
+set frozen_outline     {4053 507}
 set macro_halo         1.0
 set pair_channel       8.0
 set north_band         8.0

@@ -30,7 +30,9 @@ sdc  = ["constraints/scan.sdc"]
 [[macro]]
 name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+# The view's own internal power is left out, so that each macro counts with
+# the 1.5 mW of the specification (see signoff/macro_power_view.tcl).
+lib   = { typical = "build/views/fakeregfile_128x64.lib" }
 model = ["model/macros/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------

@@ -4,12 +4,20 @@
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CORES ?= 5
+MACRO_VIEW    := build/views/fakeregfile_128x64.lib
 
 .PHONY: function
 
+# Macro view that the sign-off reads, rebuilt when the kit's view or the
+# script changes
+$(MACRO_VIEW): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib signoff/macro_power_view.tcl
+	tclsh signoff/macro_power_view.tcl $< $@
+
+signoff signoff-timing $(STAMP_DIR)/early.ok: $(MACRO_VIEW)
+
 # Lock, bench, coverage and mutants need only the sources, so CI runs them on
 # every landing; the layout checks run in make signoff.
-function:
+function: $(MACRO_VIEW)
 	@mkdir -p build
 	signoff run signoff/fred.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff-function > build/signoff-function.log 2>&1 \
