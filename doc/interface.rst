@@ -211,6 +211,9 @@ table says "free", either order is correct and a testbench must accept both.
                                                 falls on the lookup's edge (ticket transferred 2
                                                 cycles after the record), the lookup is repeated
                                                 and the record leaves one cycle later.
+   Records of several queues of one             One scoreboard lookup runs per destination and
+   destination that need a lookup at once       cycle, so the later ones wait a cycle each. Their
+                                                release times are then free, their order is not.
    Credit returned in the cycle of a send       Both count. The count never exceeds 8.
    Counter read while it counts                 The read returns the count of every event up to
                                                 two clk_core cycles before the cycle in which
@@ -308,7 +311,9 @@ The STATUS fields are given below. A flag is 1 when the part is empty.
    ====== ================= ==========================================================
    3:0    INGRESS_EMPTY     skid buffer and request register of source s (bit s)
    7:4    QUEUE_EMPTY       write register, four queues and head buffers of destination d
-   11:8   BOARD_EMPTY       every slot count of destination d is 0 and no ticket is held
+   11:8   BOARD_EMPTY       every slot count of destination d is 0 and its scoreboard holds
+                            no ticket (a ticket for a full slot waits there, not in the
+                            ticket pipeline)
    12     TICKET_EMPTY      ticket pipeline holds no ticket
    16     IDLE              ENABLE clear and bits 12:0 all set
    ====== ================= ==========================================================
