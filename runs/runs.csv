@@ -5,3 +5,4 @@ flow-first-placement-64,detailed placement,47.6,0.0,-6.7,0.100,not routed,16157,
 flow-first-signoff-a,sign-off,40.3,0.0,5.2,0,1,16911,flow-first-signoff.rst
 flow-first-signoff-b,sign-off,41.5,0.0,2.7,0,0,16848,flow-first-signoff.rst
 ir-macro-power,sign-off (power and ir only),,,,,,,ir-macro-power.rst
+signoff-first-pass,sign-off,38.2,0.0,3.5,0,0,16848,signoff-first-pass.rst

@@ -11,11 +11,11 @@ fred,core_area_um2,29960
 fred,die_area_um2,31515.5
 fred,excepted_endpoints,202
 fred,exceptions,11
-fred,hold_slack_ns,0.002742
+fred,hold_slack_ns,0.003542
 fred,max_delays_ns,0.889
 fred,period_ns,0.889
-fred,power_mw,176.076
-fred,setup_slack_ns,0.041495
+fred,power_mw,55.1734
+fred,setup_slack_ns,0.038167
 fred,synth_cells,57045
 fred,timed_endpoints,75387
-fred,wire_length_um,1.09942e+06
+fred,wire_length_um,1.09663e+06
