@@ -16,7 +16,7 @@ ECO_SIGNOFF_DIR := build/signoff-eco
 
 RTL_FILES  ?= rtl/fred_pkg.sv $(filter-out rtl/fred_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILES  := constraints/func.sdc constraints/scan.sdc /opt/signoff/sdc.tcl
-FLOW_BASE  := flow/settings.tcl flow/common.tcl $(FLOW_TRIAL)
+FLOW_BASE  := flow/settings.tcl flow/common.tcl flow/extract.tcl $(FLOW_TRIAL)
 
 export FLOW_TRIAL
 

@@ -21,12 +21,9 @@ check_placement -verbose
 # ============================================================================
 
 save_stage 1
-write_def $final.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $final.v
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final.spef
-read_spef $final.spef
+extract_wires $final.def $final.spef
 
 # ============================================================================
 # Reports

@@ -8,6 +8,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 open_stage
 read_spef $::env(FLOW_SPEF)
+read_constraints
 
 # The loop starts at the head flags, the round-robin state, the credit flag
 # and the enables, and ends at the release unit's registers.

@@ -14,7 +14,7 @@ set db    [ord::get_db]
 # Timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_wires [file rootname $::env(FLOW_OUT)]_routed.def [file rootname $::env(FLOW_OUT)]_routed.spef
 report_scene_slack eco_before_repair.rpt
 
 set worst_setup 1e9

@@ -147,12 +147,11 @@ detailed_placement
 
 # The port budgets count from the registers' mean clock arrival from here on.
 set ::clock_tree_built 1
-read_scene_constraints
+estimate_wires -placement
 
 # The scan mode times both clocks from one source, so the small clk_fabric
 # tree would launch into clk_core long before it captures. Buffers ahead of
 # its root bring its mean arrival up to that of clk_core.
-estimate_parasitics -placement
 set core_mean [mean_clock_arrival clk_core ss_scan]
 set fabric_net [[$block findBTerm clk_fabric] getNet]
 set delays 0
@@ -171,7 +170,7 @@ detailed_placement
 # Timing repair
 # ============================================================================
 
-estimate_parasitics -placement
+estimate_wires -placement
 repair_timing -setup -setup_margin $tree_setup_margin
 
 # The delay cells, barred elsewhere for their weak drive, give hold repair
@@ -186,7 +185,7 @@ check_placement -verbose
 # Reports
 # ============================================================================
 
-estimate_parasitics -placement
+estimate_wires -placement
 report_scene_slack tree_scenes.rpt
 report_cts -out_file [stage_report tree.rpt]
 report_clock_latency -digits 1                         > [stage_report tree_latency.rpt]

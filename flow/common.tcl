@@ -34,7 +34,8 @@ proc read_constraints {} {
 
 # Stages from the clock tree on time every mode at each corner of
 # timing_corners, one scene each (ss_func, ff_scan and so on). The
-# constraints are read with ::clock_tree_built as given.
+# constraints are read once the scenes exist, with ::clock_tree_built as
+# given.
 proc open_scenes {tree_built} {
   set_thread_count $::flow_threads
   set ::clock_tree_built $tree_built
@@ -47,19 +48,49 @@ proc open_scenes {tree_built} {
   }
   read_liberty $::macro_lib
   read_db $::env(FLOW_IN)
-  read_scene_constraints
+  foreach {mode sdc} $::flow_modes {
+    set_mode $mode
+  }
   dict for {corner files} $libraries {
     foreach {mode sdc} $::flow_modes {
       define_scene ${corner}_$mode -mode $mode -liberty $files
     }
   }
+  read_scene_constraints
   source $::rc_script
   set_dont_use $::pnr_dont_use
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. After the tree they are
+# read again whenever the wires have been estimated or extracted anew, so
+# that the choice rests on the same wires as the timing that follows.
 proc read_scene_constraints {} {
   foreach {mode sdc} $::flow_modes {
     read_sdc -mode $mode $sdc
+  }
+}
+
+proc estimate_wires {kind} {
+  estimate_parasitics $kind
+  if {$::clock_tree_built} {
+    read_scene_constraints
+  }
+}
+
+# The wires are extracted from a DEF of the session by flow/extract.tcl in
+# OpenROAD, because the router's own extraction reads about 9% more
+# capacitance than the sign-off's on the same layout. The DEF is written
+# first, so the router's patches stay in the database.
+proc extract_wires {def spef} {
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads $::flow_threads -exit flow/extract.tcl \
+    > [file rootname $spef].extract.log 2>@ stderr
+  read_spef $spef
+  if {$::clock_tree_built} {
+    read_scene_constraints
   }
 }
 

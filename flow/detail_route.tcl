@@ -21,11 +21,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Global routes place the clock arrivals 17 to 52 ps late, unevenly over the
 # branches, so hold is repaired once more on the extracted layout and the
-# touched nets are routed again. Extraction drops the router's patches, and
-# the second route puts them back.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file rootname $::env(FLOW_OUT)].spef
-read_spef [file rootname $::env(FLOW_OUT)].spef
+# touched nets are routed again.
+extract_wires [file rootname $::env(FLOW_OUT)].def [file rootname $::env(FLOW_OUT)].spef
 
 set routed_hold_margin 10
 global_route -start_incremental

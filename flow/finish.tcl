@@ -22,15 +22,9 @@ check_placement -verbose
 # Views
 # ============================================================================
 
-# Extraction drops the router's patches, so the database and DEF are
-# written ahead of it.
 save_stage 1
-write_def $final.def
 write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $final.v
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final.spef
-read_spef $final.spef
+extract_wires $final.def $final.spef
 
 # ============================================================================
 # Reports

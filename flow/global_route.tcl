@@ -21,7 +21,7 @@ global_route -congestion_report_file [stage_report global_route_congestion.rpt] 
 # Timing repair
 # ============================================================================
 
-estimate_parasitics -global_routing
+estimate_wires -global_routing
 report_scene_slack global_route_before_repair.rpt
 
 global_route -start_incremental
@@ -42,7 +42,7 @@ global_route -end_incremental -congestion_report_file [stage_report global_route
 # Reports
 # ============================================================================
 
-estimate_parasitics -global_routing
+estimate_wires -global_routing
 report_scene_slack global_route_scenes.rpt
 report_design_area                                     > [stage_report global_route_area.rpt]
 report_worst_slack -max -digits 1                      > [stage_report global_route_slack.rpt]

@@ -20,5 +20,4 @@ if {$models != 1} {
 # otherwise gave slightly other resistances on four nets.
 set flow_threads $::env(HANDOFF_THREADS)
 open_scenes 1
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $::env(FLOW_OUT)
+extract_wires [file rootname $::env(FLOW_OUT)].def $::env(FLOW_OUT)

@@ -39,6 +39,9 @@ puts $sdc_file [join $kept "\n"]
 close $sdc_file
 puts "timing view $corner: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out of $flow_sdc"
 
+# The wires are read before the constraints, so that the port budgets take
+# their reference register on them, and again after, for the loads.
+read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $undriven
 read_spef $::env(HANDOFF_SPEF)
