@@ -109,3 +109,32 @@ cover are listed below. Runs named ``eco-...`` are the ECO runs in runs/.
    E6   minor     The project's limits files lack the outline      Both limits files were copied from the lock.  Sign-off lock item, outline goal
                   goal of the lock.                                                                              (die 31,516 um2)
    ==== ========= ================================================ ============================================= ==============================================
+
+3 Release 1.0.1
+===============
+
+The open items of release 1.0 were worked through against the layout and
+the patched bench. The cases found and their cover are listed below.
+
+.. table:: Findings of release 1.0.1 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   F1   minor     The README held the scan-mode skew of 29.5 ps    The 30 ps target holds for the port           Sign-off clocks check of both modes
+                  against the 30 ps port-register target. In mode  registers of mode func. Mode scan is held to  (``port_skew/func`` and ``port_skew/scan``)
+                  scan every clk_core flop is a port register, so  the sign-off's bar of 5% of the 10 ns shift
+                  the figure is the spread of the whole tree.      period (specification, section 7).
+   F2   minor     The flow read the constraints before its scenes  Scenes are defined first, and the             Run flow-port-slack
+                  and wires existed, so its port budgets counted   constraints are read again after every new
+                  from another reference register than the         estimate or extraction of the wires.
+                  sign-off's (input paths up to 10 ps apart).
+   F3   minor     The router's extraction reads about 9% more      The flow extracts with OpenROAD, as the       Run flow-port-slack (SPEF byte-equal to the
+                  wire capacitance than the sign-off's, so the     sign-off does, with the platform's via        sign-off's on the release layout)
+                  hold repair on extracted wires worked on other   resistances.
+                  delays than the sign-off judges.
+   F4   minor     For an output budget the router's timer takes    None: the flow errs on the safe side. Output  Run flow-port-slack (outputs 12 to 32 ps
+                  the reference register's early arrival for       paths keep large margins at sign-off.         apart at SS)
+                  setup and the late one for hold, the sign-off's
+                  timer the opposite.
+   ==== ========= ================================================ ============================================= ==============================================

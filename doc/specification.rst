@@ -295,7 +295,14 @@ clk_core enters on the east and is built as a balanced tree from the die
 center over the four destination groups, with the SRAM clock pins on the
 register tree rather than a separate macro tree. The targets are under 300 ps
 insertion and under 30 ps skew at the port registers. clk_fabric is a small
-tree at the east. Clock gates enable the head buffers, skid buffers, request
+tree at the east.
+
+The 30 ps skew target holds for the port registers of mode ``func``, whose
+budgets count from the mean clock arrival (section 5.2). In mode ``scan``,
+``scan_en`` puts every clk_core flop on a path from ``scan_in`` or to
+``scan_out``, so every one of them counts as a port register there. That
+figure is the spread of the whole tree, and it is held to the sign-off's own
+bar of 5% of the 10 ns shift period (500 ps) rather than to 30 ps. Clock gates enable the head buffers, skid buffers, request
 and write registers, egress registers, counters and configuration, and their
 test enable is ``scan_en``.
 

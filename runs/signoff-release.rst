@@ -10,7 +10,8 @@ a new, empty link. It rebuilt ``fred`` from synthesis to GDS, built the ECO
 level ``fred_eco`` on the routed ``fred`` database, and ran the sign-off of
 both levels side by side (``signoff run ... --record``, 8 cores each), then
 the project's own checks of each level and the hand-off views of both. The
-whole target took 42 minutes. Both levels passed. A second run from a fresh
+whole target took 42 minutes in this run, which is the only time that this
+record gives: the time follows the machine and its load. Both levels passed. A second run from a fresh
 clone of commit 9292e4b, whose changes since e9c365b are documents and run
 records only, gave the same verdicts, the same results of the project's own
 checks and the same sign-off figures, all 109 of ``fred`` and 117 of
