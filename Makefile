@@ -190,7 +190,7 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.sha
 # layout and run side by side; every check runs, and any failure fails the
 # target.
 SIGNOFF_CHECKS     += final-check scan-shift bench-4state handoff-fred
-ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4state retention-check \
+ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4state eco-bench-reset-random retention-check \
                       handoff-fred_eco
 
 .PHONY: signoff-fred signoff-fred_eco

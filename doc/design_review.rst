@@ -137,4 +137,17 @@ the patched bench. The cases found and their cover are listed below.
                   the reference register's early arrival for       paths keep large margins at sign-off.         apart at SS)
                   setup and the late one for hold, the sign-off's
                   timer the opposite.
+   F5   minor     A lost reset of ``oldest_match`` (second         None needed: the flag is read only with a     Run bench-throttle-resets, formal-90 (proved
+                  mutant draw of fred_eco) survives every bench    valid entry, and a load writes it first.      equivalent from reset)
+                  case.
+   F6   minor     The random-start reset runs were never run on    The reset runs cut THROTTLE accesses in each  ``make eco-bench-reset-random`` (run reset-1;
+                  the patched bench, and its reset runs did not    fabric cycle, fail when no window is partly   reset-broken fails)
+                  cut a THROTTLE access in each cycle.             spent, and access the block first after it.
+   F7   minor     No run produced OKAY for the first access        Directed timing at fabric edges 1 to 10       ``+test=core_reset`` (7 OKAY, 20 ERROR)
+                  after a core reset. Transfers in flight at the   after the release. The datasheet allows
+                  fall also got OKAY, where the datasheet gave     either outcome for a transfer in flight
+                  ERROR.                                           (section 10).
+   F8   minor     No run produced a THROTTLE write without         A write in flight always lands; only one      ``+test=fabric_reset`` (98 with effect, 16
+                  effect under a fabric reset.                     taken after the pin falls may not. The        without)
+                                                                   datasheet says so (sections 10 and 13.4).
    ==== ========= ================================================ ============================================= ==============================================

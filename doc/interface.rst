@@ -369,18 +369,21 @@ act).
                     restores 8 credits on every egress port, clears every counter
                     and returns CTRL and the table to their reset values. Every
                     ``ready`` and ``valid`` output is low while the core logic is in
-                    reset. The AHB slave answers ERROR, with no effect, to a
-                    transfer in flight and to every transfer while it sees the core
-                    in reset, which it does from at most 8 clk_fabric cycles after
-                    ``rst_core_n`` falls. A transfer whose address phase lies within
-                    8 clk_fabric cycles after either edge of ``rst_core_n`` may get
-                    ERROR with no effect or OKAY with its effect (an effect before
-                    the reset acts is then undone by it). Later transfers get OKAY.
+                    reset. The AHB slave answers ERROR, with no effect, to every
+                    transfer while it sees the core in reset, which it does from at
+                    most 8 clk_fabric cycles after ``rst_core_n`` falls. A transfer
+                    in flight when ``rst_core_n`` falls, or whose address phase lies
+                    within 8 clk_fabric cycles after either edge of ``rst_core_n``,
+                    may get ERROR with no effect or OKAY with its effect (an effect
+                    before the reset acts is then undone by it). Later transfers get
+                    OKAY.
    ``rst_fabric_n`` Returns the AHB slave to idle (``hreadyout`` high, ``hresp``
-                    OKAY) and takes no transfer while it lasts. A transfer in flight
-                    is lost. A write in it may or may not take effect, and if it does
-                    it writes the ``hwdata`` value present at the edge after its
-                    address phase.
+                    OKAY) and takes no transfer while it lasts. A transfer in flight,
+                    addressed before ``rst_fabric_n`` falls, is lost. A write in it
+                    still takes effect, with the ``hwdata`` value present at the edge
+                    after its address phase. A write that the slave takes at an edge
+                    after ``rst_fabric_n`` falls, before the reset acts, may or may
+                    not take effect.
                     The core keeps running with its configuration and counters.
    ================ ================================================================
 
@@ -497,6 +500,7 @@ MARKERS_d count what leaves, as before.
    ``rst_core_n``   Clears THROTTLE, every window counter and every count. The first
                     window after the reset begins as given in section 13.2.
    ``rst_fabric_n`` No effect on THROTTLE, the windows or the counts. A THROTTLE
-                    write in flight may or may not take effect (section 10).
+                    write in flight still takes effect, and one taken at an edge after
+                    the reset pin falls may or may not (section 10).
    ================ ================================================================
 

@@ -193,7 +193,7 @@ $(ECO_BUILD)/stamps/equivalence.ok: $(ECO_BUILD)/stamps/equivalence.sha
 # The project's own checks on the ECO layout
 # ============================================================================
 
-.PHONY: eco-final-check eco-scan-shift eco-bench-4state eco-checks
+.PHONY: eco-final-check eco-scan-shift eco-bench-4state eco-bench-reset-random eco-checks
 
 # Floorplan and scan targets on the routed ECO layout
 eco-final-check: $(ECO_BUILD)/stamps/final_check.ok
@@ -211,14 +211,22 @@ $(ECO_BUILD)/stamps/final_check.ok: $(ECO_BUILD)/stamps/final_check.sha
 eco-scan-shift: $(ECO_FINAL)/$(TOP).v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(TOP).v SCAN_DIR=$(ECO_BUILD)/scan
 
+# Patched bench for the frozen bench targets. The lists are expanded when
+# a recipe runs, after eco-sources has made the copies.
+ECO_DESIGN     := eco/design.json
+ECO_TB_RTL      = $(ECO_SRC)/rtl/fred_pkg.sv $(filter-out %/fred_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+ECO_TB_SOURCES  = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(ECO_DESIGN)"))["bench"]["files"] if "/rtl/" not in f and "/macros/" not in f))')
+ECO_TB_FILES    = TB_RTL="$(ECO_TB_RTL)" TB_MODELS="$(addprefix $(ECO_SRC)/,$(TB_MODELS))" TB_SOURCES="$(ECO_TB_SOURCES)"
+
 # Four-state reset run of the patched RTL and bench
 eco-bench-4state: eco-sources
-	$(MAKE) --no-print-directory bench-4state TB_DIR=$(ECO_BUILD)/tb \
-	  TB_RTL="$(ECO_SRC)/rtl/fred_pkg.sv $(filter-out %/fred_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
-	  TB_MODELS="$(addprefix $(ECO_SRC)/,$(TB_MODELS))" \
-	  TB_SOURCES="$$(python3 -c 'import json; print(" ".join(f for f in json.load(open("eco/design.json"))["bench"]["files"] if "/rtl/" not in f and "/macros/" not in f))')"
+	$(MAKE) --no-print-directory bench-4state TB_DIR=$(ECO_BUILD)/tb $(ECO_TB_FILES)
 
-eco-checks: eco-final-check eco-scan-shift eco-bench-4state retention-check
+# Reset runs of the patched RTL and bench from random register contents
+eco-bench-reset-random: eco-sources
+	$(MAKE) --no-print-directory bench-reset-random TB_DIR=$(ECO_BUILD)/tb-reset $(ECO_TB_FILES)
+
+eco-checks: eco-final-check eco-scan-shift eco-bench-4state eco-bench-reset-random retention-check
 
 # ============================================================================
 # Release loop slack of both levels
