@@ -25,3 +25,7 @@ close $script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $::env(EXTRACT_SPEF)
+
+# The header's date is left empty, so that one layout always gives the same
+# file, which the hand-off compares byte for byte.
+exec sed -i {0,/^\*DATE /s/^\*DATE .*/*DATE ""/} $::env(EXTRACT_SPEF)
