@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run flow-port-slack: the flow's port slack and the sign-off
-==========================================================
+===========================================================
 
 1 Cause
 =======

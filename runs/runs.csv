@@ -12,3 +12,7 @@ eco-release-route,ECO route (flow extraction),26.5,0.0,-23.9,0,0,,0,signoff-rele
 eco-release-repair,ECO repair and route (flow extraction),26.1,0.0,12.1,0,0,17007,0,signoff-release.rst
 signoff-release (fred),sign-off,37.9,0.0,11.8,0,0,16946,,signoff-release.rst
 signoff-release (fred_eco),sign-off,37.9,0.0,11.8,0,0,17007,0,signoff-release.rst
+flow-port-slack,routed (constraints after wires; sign-off extraction),51.9,0.0,12.2,0,0,16961,,flow-port-slack.rst
+signoff-t101,sign-off slack and clocks only,52.8,0.0,12.2,0,0,16961,,flow-port-slack.rst
+signoff-101 (fred),sign-off,52.8,0.0,12.2,0,0,16961,,signoff-101.rst
+signoff-101 (fred_eco),sign-off,26.7,0.0,9.0,0,0,17023,0,signoff-101.rst
