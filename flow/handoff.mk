@@ -11,7 +11,10 @@ HANDOFF_MAIN_MODE  := $(firstword $(HANDOFF_MODES))
 HANDOFF_RC_FILES   := $(shell tclsh flow/kit_files.tcl rcx_rules rc_script 2>/dev/null)
 HANDOFF_FAULT      := build/handoff/fault
 
-.PHONY: handoff-fault handoff-run-check handoff-run-readback
+# $(call handoff_upper,corner)
+handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+.PHONY: handoff-fault handoff-run-check handoff-run-top handoff-run-readback
 
 # ============================================================================
 # Steps
@@ -51,6 +54,16 @@ define handoff_manifest
 	@mv $(3).new $(3)
 endef
 
+# $(call handoff_top,database,spef,lef,view,sdc,facts,corner,work): the
+# reference arrivals and netlist come from the flat level, then the view is
+# timed in the small top.
+define handoff_top
+	@mkdir -p $(8)/logs
+	$(call run_layout,flow/handoff_top.tcl,$(1),,$(8)/logs/top_$(7)_flat.log,HANDOFF_PHASE=flat HANDOFF_CORNER=$(7) HANDOFF_SPEF=$(2) HANDOFF_FACTS=$(6) HANDOFF_PREPARED=$(8)/top_$(7).tcl HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_REPORTS=$(8))
+	$(call run_layout,flow/handoff_top.tcl,,,$(8)/logs/top_$(7).log,HANDOFF_PHASE=top HANDOFF_CORNER=$(7) HANDOFF_LEF=$(3) HANDOFF_VIEW=$(4) HANDOFF_SDC=$(5) HANDOFF_FACTS=$(6) HANDOFF_PREPARED=$(8)/top_$(7).tcl HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_REPORTS=$(8))
+	@tail -n 1 $(8)/logs/top_$(7).log
+endef
+
 # ============================================================================
 # Views of one level
 # ============================================================================
@@ -67,6 +80,7 @@ $(1)_NETLIST  ?= $(3).v
 $(1)_SPEF     ?= $(3).spef
 $(1)_HANDOFF  ?= build/handoff/$(1)
 $(1)_WORK     := build/handoff/$(1)/work
+$(1)_FACTS    ?= build/signoff/$(1)/timing/$(HANDOFF_MAIN_MODE)
 $(1)_LIBS     := $$(patsubst %,$$($(1)_HANDOFF)/$(TOP)_%.lib,$(HANDOFF_CORNERS))
 $(1)_SDCS     := $$(patsubst %,$$($(1)_HANDOFF)/$(TOP)_%.sdc,$(HANDOFF_MODES))
 $(1)_VIEWS    := $$(addprefix $$($(1)_HANDOFF)/$(TOP),.gds .v .spef .lef) $$($(1)_LIBS) $$($(1)_SDCS)
@@ -95,6 +109,9 @@ $$(patsubst %,$$($(1)_WORK)/stamps/timing_%.sha,$(HANDOFF_CORNERS)): $$($(1)_WOR
 $$(patsubst %,$$($(1)_WORK)/stamps/sdc_%.sha,$(HANDOFF_MODES)): $$($(1)_WORK)/stamps/sdc_%.sha: $$($(1)_DATABASE) $$($(1)_HANDOFF)/$(TOP).spef FORCE
 	$$(call handoff_inputs,$$($(1)_DATABASE) $$($(1)_HANDOFF)/$(TOP).spef)
 	$$(call input_hash,$$($(1)_DATABASE) $$($(1)_HANDOFF)/$(TOP).spef flow/handoff_sdc.tcl $$(FLOW_BASE) $$(SDC_FILES),$$(LAYOUT_VERSION) $$*)
+$$(patsubst %,$$($(1)_WORK)/stamps/top_%.sha,$(HANDOFF_CORNERS)): $$($(1)_WORK)/stamps/top_%.sha: $$($(1)_DATABASE) $$($(1)_HANDOFF)/$(TOP).spef $$($(1)_HANDOFF)/$(TOP).lef $$($(1)_HANDOFF)/$(TOP)_%.lib $$($(1)_HANDOFF)/$(TOP)_$(HANDOFF_MAIN_MODE).sdc FORCE
+	$$(call handoff_inputs,$$($(1)_DATABASE) $$($(1)_FACTS)/$$(call handoff_upper,$$*)/sta.tsv)
+	$$(call input_hash,$$($(1)_DATABASE) $$($(1)_HANDOFF)/$(TOP).spef $$($(1)_HANDOFF)/$(TOP).lef $$($(1)_HANDOFF)/$(TOP)_$$*.lib $$($(1)_HANDOFF)/$(TOP)_$(HANDOFF_MAIN_MODE).sdc $$($(1)_FACTS)/$$(call handoff_upper,$$*)/sta.tsv flow/handoff_top.tcl $$(FLOW_BASE) $$(SDC_FILES),$$(LAYOUT_VERSION) $$*)
 $$($(1)_WORK)/stamps/check.sha: $$($(1)_DATABASE) $$($(1)_DEF) $$($(1)_HANDOFF)/$(TOP).lef $$($(1)_LIBS) $$($(1)_SDCS) FORCE
 	$$(call handoff_inputs,$$($(1)_DATABASE) $$($(1)_DEF))
 	$$(call input_hash,$$($(1)_DATABASE) $$($(1)_DEF) $$($(1)_HANDOFF)/$(TOP).lef $$($(1)_LIBS) $$($(1)_SDCS) flow/handoff_check.tcl $$(FLOW_BASE),$$(LAYOUT_VERSION))
@@ -137,8 +154,15 @@ $$($(1)_SDCS): $$($(1)_HANDOFF)/$(TOP)_%.sdc: $$($(1)_WORK)/stamps/sdc_%.sha
 	$$(call run_layout,flow/handoff_sdc.tcl,$$($(1)_DATABASE),,$$($(1)_WORK)/logs/sdc_$$*_readback.log,HANDOFF_MODE=$$* HANDOFF_READBACK=$$@ HANDOFF_RECORD=$$($(1)_WORK)/sdc_$$*.ports HANDOFF_SPEF=$$($(1)_HANDOFF)/$(TOP).spef HANDOFF_THREADS=$$(HANDOFF_THREADS) FLOW_REPORTS=$$($(1)_WORK))
 	@tail -n 1 $$($(1)_WORK)/logs/sdc_$$*_readback.log
 
+# Each timing view in a small top, against the flat sign-off's slack at the
+# same corner
+$$(patsubst %,$$($(1)_WORK)/stamps/top_%.ok,$(HANDOFF_CORNERS)): $$($(1)_WORK)/stamps/top_%.ok: $$($(1)_WORK)/stamps/top_%.sha
+	@rm -f $$@
+	$$(call handoff_top,$$($(1)_DATABASE),$$($(1)_HANDOFF)/$(TOP).spef,$$($(1)_HANDOFF)/$(TOP).lef,$$($(1)_HANDOFF)/$(TOP)_$$*.lib,$$($(1)_HANDOFF)/$(TOP)_$(HANDOFF_MAIN_MODE).sdc,$$($(1)_FACTS)/$$(call handoff_upper,$$*)/sta.tsv,$$*,$$($(1)_WORK))
+	cp $$< $$@
+
 # Abstract and timing checks
-$$($(1)_WORK)/stamps/check.ok: $$($(1)_WORK)/stamps/check.sha
+$$($(1)_WORK)/stamps/check.ok: $$($(1)_WORK)/stamps/check.sha $$(patsubst %,$$($(1)_WORK)/stamps/top_%.ok,$(HANDOFF_CORNERS))
 	@rm -f $$@
 	$$(call run_layout,flow/handoff_check.tcl,$$($(1)_DATABASE),,$$($(1)_WORK)/logs/check.log,HANDOFF_DEF=$$($(1)_DEF) HANDOFF_LEF=$$($(1)_HANDOFF)/$(TOP).lef HANDOFF_SDC=$$($(1)_HANDOFF)/$(TOP)_$(HANDOFF_MAIN_MODE).sdc HANDOFF_LIBS='$$(foreach corner,$(HANDOFF_CORNERS),$$(corner) $$($(1)_HANDOFF)/$(TOP)_$$(corner).lib)' HANDOFF_THREADS=$$(HANDOFF_THREADS) FLOW_REPORTS=$$($(1)_WORK))
 	@cat $$($(1)_WORK)/handoff_check.rpt
@@ -147,6 +171,9 @@ $$($(1)_WORK)/stamps/check.ok: $$($(1)_WORK)/stamps/check.sha
 $$($(1)_HANDOFF)/manifest.txt: $$($(1)_VIEWS) $$($(1)_WORK)/stamps/check.ok
 	$$(call handoff_manifest,$(1),$$($(1)_VIEWS),$$@)
 endef
+
+fred_FACTS     ?= $(SIGNOFF_DIR)/timing/$(HANDOFF_MAIN_MODE)
+fred_eco_FACTS ?= $(ECO_SIGNOFF_DIR)/timing/$(HANDOFF_MAIN_MODE)
 
 $(eval $(call handoff_level,fred,$(LAYOUT_DIR)/10_finish.odb,$(FINAL_DIR)/$(TOP)))
 $(eval $(call handoff_level,fred_eco,$(ECO_LAYOUT)/7_eco_finish.odb,$(ECO_FINAL)/$(TOP)))
@@ -178,6 +205,7 @@ handoff-fault: $(fred_HANDOFF)/manifest.txt
 	$(call handoff_fault,handoff-run-check,FAULT_LEF=$(HANDOFF_FAULT)/short.lef,short_lef,the die is,abstract of the wrong height)
 	$(call handoff_fault,handoff-run-check,FAULT_TT=$(HANDOFF_FAULT)/unclocked_tt.lib,unclocked,the constraints clock,typical view without a clock pin)
 	$(call handoff_fault,handoff-run-check,FAULT_SS=$(fred_HANDOFF)/$(TOP)_ff.lib FAULT_FF=$(fred_HANDOFF)/$(TOP)_ss.lib,swapped,not shorter at,slow and fast views swapped)
+	$(call handoff_fault,handoff-run-top,FAULT_VIEW=$(fred_HANDOFF)/$(TOP)_ss.lib,slow_as_fast,in the top,slow view timed as the fast one)
 	$(call handoff_fault,handoff-run-readback,FAULT_SDC=$(HANDOFF_FAULT)/dropped_port.sdc,dropped_port,when written,constraints without hresp)
 	$(call handoff_fault,handoff-run-readback,FAULT_SDC=$(HANDOFF_FAULT)/sourcing.sdc,sourcing,does not stand alone,constraints that source a file)
 
@@ -189,6 +217,12 @@ FAULT_FF  ?= $(fred_HANDOFF)/$(TOP)_ff.lib
 handoff-run-check:
 	@mkdir -p $(HANDOFF_FAULT)/$(FAULT_CASE)
 	$(call run_layout,flow/handoff_check.tcl,$(fred_DATABASE),,$(HANDOFF_FAULT)/$(FAULT_CASE).log,HANDOFF_DEF=$(fred_DEF) HANDOFF_LEF=$(FAULT_LEF) HANDOFF_SDC=$(fred_HANDOFF)/$(TOP)_func.sdc HANDOFF_LIBS='ss $(FAULT_SS) tt $(FAULT_TT) ff $(FAULT_FF)' HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_REPORTS=$(HANDOFF_FAULT)/$(FAULT_CASE))
+
+# The small top of the fast corner, given the view FAULT_VIEW
+handoff-run-top:
+	@mkdir -p $(HANDOFF_FAULT)/$(FAULT_CASE)
+	$(call run_layout,flow/handoff_top.tcl,$(fred_DATABASE),,$(HANDOFF_FAULT)/$(FAULT_CASE)_flat.log,HANDOFF_PHASE=flat HANDOFF_CORNER=ff HANDOFF_SPEF=$(fred_HANDOFF)/$(TOP).spef HANDOFF_FACTS=$(fred_FACTS)/FF/sta.tsv HANDOFF_PREPARED=$(HANDOFF_FAULT)/$(FAULT_CASE)/top_ff.tcl HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_REPORTS=$(HANDOFF_FAULT)/$(FAULT_CASE))
+	$(call run_layout,flow/handoff_top.tcl,,,$(HANDOFF_FAULT)/$(FAULT_CASE).log,HANDOFF_PHASE=top HANDOFF_CORNER=ff HANDOFF_LEF=$(fred_HANDOFF)/$(TOP).lef HANDOFF_VIEW=$(FAULT_VIEW) HANDOFF_SDC=$(fred_HANDOFF)/$(TOP)_$(HANDOFF_MAIN_MODE).sdc HANDOFF_FACTS=$(fred_FACTS)/FF/sta.tsv HANDOFF_PREPARED=$(HANDOFF_FAULT)/$(FAULT_CASE)/top_ff.tcl HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_REPORTS=$(HANDOFF_FAULT)/$(FAULT_CASE))
 
 handoff-run-readback:
 	@mkdir -p $(HANDOFF_FAULT)/$(FAULT_CASE)

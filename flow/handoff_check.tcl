@@ -299,10 +299,14 @@ foreach {corner file} $::env(HANDOFF_LIBS) {
 # Corners against each other
 # ============================================================================
 
-# Holds, clock-to-output and tree delays must be shorter at the fast corner
-# than at the slow one. Hold tables share their indexes and are compared
-# entry by entry. The others differ in their load points, and only their
-# least and greatest entries are compared.
+# Clock-to-output and tree delays must be shorter at the fast corner than at
+# the slow one. Their tables differ in their load points, so only their least
+# and greatest entries are compared. Setup and hold arcs are left out here:
+# a hold arc is the capturing register's clock arrival and hold time less
+# the input path, and where that path runs through delay cells it shrinks
+# from FF to SS faster than the tree does, so a correct view can hold a
+# longer arc at FF. Each view is instead timed in a small top against the
+# flat sign-off (handoff_top.tcl).
 set slow [lindex $::env(HANDOFF_LIBS) 0]
 set fast [lindex $::env(HANDOFF_LIBS) end-1]
 set slow_arcs [dict get $views $slow arcs]
@@ -316,19 +320,12 @@ set misses {}
 dict for {key slow_tables} $slow_arcs {
   if {![dict exists $fast_arcs $key]} continue
   set type [lindex $key 2]
-  if {![regexp {^(hold_|min_clock_tree|max_clock_tree|rising_edge|falling_edge)} $type]} continue
+  if {![regexp {^(min_clock_tree|max_clock_tree|rising_edge|falling_edge)} $type]} continue
   foreach slow_values $slow_tables fast_values [dict get $fast_arcs $key] {
     incr compared
-    if {[string match hold_* $type] && [llength $slow_values] == [llength $fast_values]} {
-      set shorter [expr {[llength $slow_values] > 0}]
-      foreach slow_value $slow_values fast_value $fast_values {
-        if {$fast_value >= $slow_value} { set shorter 0 }
-      }
-    } else {
-      set shorter [expr {[llength $slow_values] && [llength $fast_values] &&
-        [tcl::mathfunc::min {*}$fast_values] < [tcl::mathfunc::min {*}$slow_values] &&
-        [tcl::mathfunc::max {*}$fast_values] < [tcl::mathfunc::max {*}$slow_values]}]
-    }
+    set shorter [expr {[llength $slow_values] && [llength $fast_values] &&
+      [tcl::mathfunc::min {*}$fast_values] < [tcl::mathfunc::min {*}$slow_values] &&
+      [tcl::mathfunc::max {*}$fast_values] < [tcl::mathfunc::max {*}$slow_values]}]
     if {!$shorter} {
       lappend misses "$key [span $fast_values] ps at $fast, [span $slow_values] at $slow"
     }
