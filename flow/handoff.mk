@@ -227,3 +227,19 @@ handoff-run-top:
 handoff-run-readback:
 	@mkdir -p $(HANDOFF_FAULT)/$(FAULT_CASE)
 	$(call run_layout,flow/handoff_sdc.tcl,$(fred_DATABASE),,$(HANDOFF_FAULT)/$(FAULT_CASE).log,HANDOFF_MODE=func HANDOFF_READBACK=$(FAULT_SDC) HANDOFF_RECORD=$(fred_WORK)/sdc_func.ports HANDOFF_SPEF=$(fred_HANDOFF)/$(TOP).spef HANDOFF_THREADS=$(HANDOFF_THREADS) FLOW_REPORTS=$(HANDOFF_FAULT)/$(FAULT_CASE))
+
+# ============================================================================
+# Port paths
+# ============================================================================
+
+# Full setup and hold paths of PORT_NAMES at SS and FF on the routed fred
+# layout, for reading a hand-off figure against the flat timing
+PORT_NAMES ?= qin0_data[94] qin3_data[35] qin0_data[93]
+
+.PHONY: port-paths
+
+port-paths: $(fred_DATABASE) $(fred_SPEF)
+	@mkdir -p $(REPORT_DIR)
+	$(call run_layout,flow/port_paths.tcl,$(fred_DATABASE),,$(LOG_DIR)/port_paths_ss.log,PORT_CORNER=ss PORT_SPEF=$(fred_SPEF) PORT_NAMES='$(PORT_NAMES)' PORT_REPORT=$(REPORT_DIR)/port_paths_ss.rpt PORT_THREADS=$(HANDOFF_THREADS))
+	$(call run_layout,flow/port_paths.tcl,$(fred_DATABASE),,$(LOG_DIR)/port_paths_ff.log,PORT_CORNER=ff PORT_SPEF=$(fred_SPEF) PORT_NAMES='$(PORT_NAMES)' PORT_REPORT=$(REPORT_DIR)/port_paths_ff.rpt PORT_THREADS=$(HANDOFF_THREADS))
+	@grep -h -E '^====|slack' $(REPORT_DIR)/port_paths_ss.rpt $(REPORT_DIR)/port_paths_ff.rpt
