@@ -238,3 +238,58 @@ loop-slack: $(ECO_FINAL)/$(TOP).def $(FINAL_DIR)/$(TOP).def
 	$(call run_layout,eco/loop_slack.tcl,$(FROZEN_DB),,$(ECO_LOGS)/loop_slack_fred.log,FLOW_SPEF=$(FINAL_DIR)/$(TOP).spef LOOP_REPORT=$(ECO_REPORTS)/loop_slack_fred.rpt)
 	$(call run_layout,eco/loop_slack.tcl,$(ECO_LAYOUT)/7_eco_finish.odb,,$(ECO_LOGS)/loop_slack_fred_eco.log,FLOW_SPEF=$(ECO_FINAL)/$(TOP).spef LOOP_REPORT=$(ECO_REPORTS)/loop_slack_fred_eco.rpt)
 	@paste $(ECO_REPORTS)/loop_slack_fred.rpt $(ECO_REPORTS)/loop_slack_fred_eco.rpt | cut -c1-60
+
+# ============================================================================
+# Broken copies for the fabric reset checks
+# ============================================================================
+
+# The unbroken patched RTL must pass the fabric_reset run. Each case then
+# breaks a copy of it and passes only if the run fails with the case's
+# message as its first error, so that no other check stopped the run
+# before the one that the case aims at. Not part of CI.
+.PHONY: eco-bench-reset-faults
+
+RESET_FAULTS      := data_after_fall start_in_reset
+RESET_FAULT_DIR   := $(ECO_BUILD)/reset-faults
+RESET_FAULT_RUN   := +test=fabric_reset +period_ns=$(TB_PERIOD_NS)
+RESET_FAULT_BENCH  = $(abspath $(addprefix $(ECO_SRC)/,$(TB_MODELS)) $(ECO_TB_SOURCES))
+
+# $(call reset_fault_list,RTL folder,list)
+define reset_fault_list
+{ echo $(abspath $(1))/fred_pkg.sv; ls $(abspath $(1))/*.sv | grep -v '/fred_pkg\.sv$$'; \
+  printf '%s\n' $(RESET_FAULT_BENCH); } > $(2)
+endef
+
+eco-bench-reset-faults: eco-sources
+	@mkdir -p $(RESET_FAULT_DIR)/unbroken
+	@status=0; \
+	log=$(RESET_FAULT_DIR)/unbroken/run.log; \
+	$(call reset_fault_list,$(ECO_SRC)/rtl,$(RESET_FAULT_DIR)/unbroken/files.f); \
+	timeout $(TB_RUN_LIMIT) $(call SIM_4STATE,$(TB_TOP),$(RESET_FAULT_DIR)/unbroken/files.f,1,$(RESET_FAULT_RUN)) > $$log 2>&1; \
+	code=$$?; last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ]; then \
+	  echo "reset faults: unbroken: BENCH PASS, as it must"; \
+	else \
+	  echo "reset faults: unbroken: $$last, exit $$code, but it must pass"; grep -m 3 '^ERROR' $$log; status=1; \
+	fi; \
+	for case in $(RESET_FAULTS); do \
+	  work=$(RESET_FAULT_DIR)/$$case; log=$$work.log; \
+	  rm -rf $$work; mkdir -p $$work; \
+	  $(PYTHON) tests/cases/reset_faults.py --source $(ECO_SRC)/rtl --case $$case --output $$work/rtl > $$log 2>&1 \
+	    || { cat $$log; echo "reset faults: $$case: copy not made"; status=1; continue; }; \
+	  expected=$$(sed -n 's/^reset faults: expect "\(.*\)"$$/\1/p' $$log); \
+	  $(call reset_fault_list,$$work/rtl,$$work/files.f); \
+	  timeout $(TB_RUN_LIMIT) $(call SIM_4STATE,$(TB_TOP),$$work/files.f,1,$(RESET_FAULT_RUN)) >> $$log 2>&1; \
+	  code=$$?; last=$$(grep -v '^- ' $$log | tail -1); \
+	  first=$$(grep -m 1 '^ERROR' $$log); \
+	  if [ "$$last" = "BENCH PASS" ] && [ $$code -eq 0 ]; then \
+	    echo "reset faults: $$case: BENCH PASS, but it must fail"; status=1; \
+	  elif [ -z "$$expected" ] || ! echo "$$first" | grep -Eq -- "$$expected"; then \
+	    echo "reset faults: $$case: failed, but its first error is not the expected one"; \
+	    echo "  expected: $$expected"; echo "  first:    $${first:-none}"; status=1; \
+	  else \
+	    echo "reset faults: $$case: $$last, exit $$code, first error as expected"; \
+	    grep -m 3 '^ERROR' $$log | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	exit $$status
