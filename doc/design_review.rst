@@ -151,3 +151,28 @@ the patched bench. The cases found and their cover are listed below.
                   effect under a fabric reset.                     taken after the pin falls may not. The        without)
                                                                    datasheet says so (sections 10 and 13.4).
    ==== ========= ================================================ ============================================= ==============================================
+
+4 Release 1.0.2
+===============
+
+The open items of release 1.0.1 were worked through against its layouts and
+its hand-off check. The cases found and their cover are listed below.
+
+.. table:: Findings of release 1.0.2 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   G1   major     The hand-off check held every hold arc to be     Setup and hold arcs are no longer compared    Hand-off check of both levels
+                  shorter at FF than at SS. The port buffers of    across corners. Each view is timed in a small (``make handoff-fred handoff-fred_eco``),
+                  ``qin0_data[94]`` and ``qin3_data[35]`` are      top with the hand-off budgets and must give   run handoff-hold-arcs (slow view timed as
+                  HB1xp67 delay cells, which slow by 2.0 times     the flat sign-off's setup and hold slack of   the fast one fails)
+                  from FF to SS against 1.54 for the tree, so the  one input and one output of each interface
+                  correct FF arc is longer at slow input           within 2 ps at every corner. Delay arcs keep
+                  transitions and both views failed.               the cross-corner order.
+   G3   minor     Two checks of the ``fabric_reset`` run, a write  ``make eco-bench-reset-faults`` breaks two    Run bench-reset-faults (reset-faults-1)
+                  taken after ``rst_fabric_n`` falls that reads    copies of the patched RTL (write data cut
+                  back neither value and a write presented at      after the fall, slave start and bridge reset
+                  edge 4 that is taken, had never failed, because  late) and passes only when each check is the
+                  other checks stopped every broken copy first.    first error of its run.
+   ==== ========= ================================================ ============================================= ==============================================
