@@ -67,3 +67,14 @@ define run_equivalence
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 	cp $(1)/run.log $(5)
 endef
+
+# $(call run_mutant_equivalence,work,limit,libs): one mutant proof on the
+# two netlists in work/in, whose verdict line goes to work/verdict.txt
+define run_mutant_equivalence
+( work=$$(realpath $(1)); tools=$$(realpath tools/eqcheck); \
+  if [ -z "$(EQUIVALENCE_VERSION)" ]; then echo "error: equivalence tool $(EQUIVALENCE) not found" > $$work/verdict.txt; exit 0; fi; \
+  rm -f $$work/report.json $$work/trace.vcd; \
+  tclsh $$tools/mutant_proof.tcl job $$work $(2) $(3); \
+  cd $$work && timeout $(2) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+  tclsh $$tools/mutant_proof.tcl verdict $$work $$? > $$work/verdict.txt )
+endef
