@@ -25,7 +25,7 @@ THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 include tools/tools.mk
 .DEFAULT_GOAL := all
--include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk
+-include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk checks/mutant_proofs/mutant_proofs.mk
 include flow/handoff.mk flow/pin_order.mk checks/retention/retention.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
