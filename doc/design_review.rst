@@ -170,6 +170,13 @@ its hand-off check. The cases found and their cover are listed below.
                   from FF to SS against 1.54 for the tree, so the  one input and one output of each interface
                   correct FF arc is longer at slow input           within 2 ps at every corner. Delay arcs keep
                   transitions and both views failed.               the cross-corner order.
+   G2   minor     Two mutant survivors were reported proved from   ``make mutant-proofs`` generates each         Run formal-mutants (mp-1, mp-fault-1)
+                  reset by a hand-made harness kept outside the    harness from the frozen or patched RTL, with
+                  repository, and the slot-pointer survivor was    clock gates as enables, and proves the empty
+                  only argued.                                     flag and ``oldest_match`` survivors;
+                                                                   ``make mutant-proofs-fault`` refutes two real
+                                                                   faults. The slot-pointer proof did not
+                                                                   finish and stays open.
    G3   minor     Two checks of the ``fabric_reset`` run, a write  ``make eco-bench-reset-faults`` breaks two    Run bench-reset-faults (reset-faults-1)
                   taken after ``rst_fabric_n`` falls that reads    copies of the patched RTL (write data cut
                   back neither value and a write presented at      after the fall, slave start and bridge reset
