@@ -166,9 +166,9 @@ its hand-off check. The cases found and their cover are listed below.
    G1   major     The hand-off check held every hold arc to be     Setup and hold arcs are no longer compared    Hand-off check of both levels
                   shorter at FF than at SS. The port buffers of    across corners. Each view is timed in a small (``make handoff-fred handoff-fred_eco``),
                   ``qin0_data[94]`` and ``qin3_data[35]`` are      top with the hand-off budgets and must give   run handoff-hold-arcs (slow view timed as
-                  HB1xp67 delay cells, which slow by about 2      the flat sign-off's setup and hold slack of   the fast one fails)
-                  from FF to SS against 1.54 for the tree, so the  one input and one output of each interface
-                  correct FF arc is longer at slow input           within 2 ps at every corner. Delay arcs keep
+                  HB1xp67 delay cells, which slow by about 2       the flat sign-off's setup and hold slack of   the fast one fails)
+                  times from FF to SS against 1.54 for the tree,   one input and one output of each interface
+                  so the correct FF arc is longer at slow input    within 2 ps at every corner. Delay arcs keep
                   transitions and both views failed.               the cross-corner order.
    G2   minor     Two mutant survivors were reported proved from   ``make mutant-proofs`` generates each         Run formal-mutants (mp-1, mp-fault-1)
                   reset by a hand-made harness kept outside the    harness from the frozen or patched RTL, with
