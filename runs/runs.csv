@@ -18,3 +18,5 @@ signoff-101 (fred),sign-off,52.8,0.0,12.2,0,0,16961,,signoff-101.rst
 signoff-101 (fred_eco),sign-off,26.7,0.0,9.0,0,0,17023,0,signoff-101.rst
 handoff-0 (fred),sign-off and hand-off views,52.8,0.0,12.2,0,0,16961,,handoff-hold-arcs.rst
 handoff-0 (fred_eco),sign-off and hand-off views,26.7,0.0,9.0,0,0,17023,0,handoff-hold-arcs.rst
+signoff-102 (fred),sign-off,52.8,0.0,12.2,0,0,16961,,signoff-102.rst
+signoff-102 (fred_eco),sign-off,26.7,0.0,9.0,0,0,17023,0,signoff-102.rst
