@@ -52,7 +52,7 @@ proc centre {inst} {
 # east to west and back, so that it begins and ends on the east side where
 # the scan ports are.
 proc serpentine {insts lanes} {
-  set by_y [lsort -integer -decreasing -index 1 [lmap inst $insts {list $inst {*}[centre $inst]}]]
+  set by_y [lsort -integer -decreasing -index 2 [lmap inst $insts {list $inst {*}[centre $inst]}]]
   set count [llength $by_y]
   set order {}
   for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -75,7 +75,7 @@ foreach inst $fabric {
   set fabric_y [expr {$fabric_y + [lindex [centre $inst] 1]}]
 }
 set fabric_y [expr {$fabric_y / max(1, [llength $fabric])}]
-set core_by_y [lsort -integer -decreasing -index 1 [lmap inst $core {list $inst {*}[centre $inst]}]]
+set core_by_y [lsort -integer -decreasing -index 2 [lmap inst $core {list $inst {*}[centre $inst]}]]
 set above 0
 foreach entry $core_by_y {
   if {[lindex $entry 2] > $fabric_y} { incr above }
