@@ -68,7 +68,7 @@ $(STAMP_DIR)/ci_checks.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 $(STAMP_DIR)/detail_place.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/clock_tree.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.odb flow/clock_tree.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.odb flow/clock_tree.tcl flow/scan_order.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/global_route.sha: $(LAYOUT_DIR)/7_clock_tree.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/7_clock_tree.odb flow/global_route.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/detail_route.sha: $(LAYOUT_DIR)/8_global_route.odb FORCE
