@@ -173,7 +173,12 @@ set port_buffer        BUFx4_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
 set clock_wire_layer   M5
-set clock_max_skew     30
+
+# A limit of 20 ps makes the tree builder even out its branches, which
+# halves the spread of the func port registers about the mean arrival that
+# every port budget counts from. It costs about 600 clock buffers and 11 ps
+# of mean insertion.
+set clock_max_skew     20
 set clock_max_slew     70
 set macro_clock_pins   {wclk rclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
