@@ -295,7 +295,9 @@ clk_core enters on the east and is built as a balanced tree from the die
 center over the four destination groups, with the SRAM clock pins on the
 register tree rather than a separate macro tree. The targets are under 300 ps
 insertion and under 30 ps skew at the port registers. clk_fabric is a small
-tree at the east.
+tree at the east. The tree builder is held to a skew of 20 ps, which keeps
+the port registers of mode ``func`` within about 10 ps of their mean arrival
+for about 600 more clock buffers than a limit of 30 ps (run scan-order).
 
 The 30 ps skew target holds for the port registers of mode ``func``, whose
 budgets count from the mean clock arrival (section 5.2). In mode ``scan``,
@@ -306,9 +308,20 @@ bar of 5% of the 10 ns shift period (500 ps) rather than to 30 ps. Clock gates e
 and write registers, egress registers, counters and configuration, and their
 test enable is ``scan_en``.
 
-The block has 16 scan chains within 10% of each other in length, stitched by
-location after the first global placement. The clk_fabric flops sit at the end
-of one chain behind a lockup latch. ``scan_en`` gets a buffer tree.
+The block has 16 scan chains within 10% of each other in length. They are
+stitched by location after the first global placement, each through a
+horizontal band of flops in lanes, so that the netlist compared with the RTL
+and the early sign-off hold whole chains. Once the clock trees are built, the
+chains are stitched again in the order of a depth-first walk of each tree. The
+flops of a leaf follow one another, nearest first, and the walk then takes the
+nearest branch, so a hop between leaves joins leaves that part low in the tree
+and lie close together. This order is needed because hold on a hop pays the
+early and late derates of both clock paths below the point where they part,
+and most clk_core leaves sit behind clock gates. In the location order most
+hops parted three or more levels up and took 6,140 hold cells on scan inputs,
+against 753 along the tree (run scan-order). The clk_fabric flops sit at the
+end of one chain behind a lockup latch, no chain ends on the first stage of a
+synchronizer, and ``scan_en`` gets a buffer tree.
 
 The grid has M1 and M2 followpins, M5 and M6 straps, M7 straps and an M8 and
 M9 mesh carrying the supply pins. Each macro gets M5 straps down to its M4
