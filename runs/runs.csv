@@ -16,3 +16,7 @@ flow-port-slack,routed (constraints after wires; sign-off extraction),51.9,0.0,1
 signoff-t101,sign-off slack and clocks only,52.8,0.0,12.2,0,0,16961,,flow-port-slack.rst
 signoff-101 (fred),sign-off,52.8,0.0,12.2,0,0,16961,,signoff-101.rst
 signoff-101 (fred_eco),sign-off,26.7,0.0,9.0,0,0,17023,0,signoff-101.rst
+scan-order-trial,routed (flow extraction),36.1,0.0,12.4,0,0,16405,,scan-order.rst
+scan-order-30,sign-off slack and clocks only,30.0,0.0,12.5,0,0,16314,,scan-order.rst
+scan-order-20,sign-off slack and clocks only,63.9,0.0,12.3,0,0,16412,,scan-order.rst
+scan-order,sign-off slack and clocks only,63.9,0.0,12.3,0,0,16412,,scan-order.rst
