@@ -137,6 +137,7 @@ proc violation_nets {} {
 
 set rerouted {}
 set released {}
+set released_clocks {}
 route_round [dict values $changed] 0
 for {set round 1} {$round <= 3} {incr round} {
   set again {}
@@ -144,10 +145,16 @@ for {set round 1} {$round <= 3} {incr round} {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     if {[dict exists $held $name]} {
-      # A held port-register net under a new cell is let go; a clock net
-      # never is.
+      # A held net under a new cell is let go and routed again. The
+      # legalizer does not see wires, so a new flop can land under a clock
+      # net's M2 wire. At most two clock nets may be let go, so that the
+      # tree's trunks never move, and the clock checks of the sign-off
+      # judge the nets that were.
       if {[clock_net $net]} {
-        error "eco route: held clock net $name is in a violation"
+        dict set released_clocks $name 1
+        if {[dict size $released_clocks] > 2} {
+          error "eco route: more than two held clock nets lie under new cells ([dict keys $released_clocks])"
+        }
       }
       $net clearSpecial
       dict unset held $name
@@ -195,6 +202,7 @@ puts $report [format "%-34s %8d" "changed nets" [dict size $changed]]
 puts $report [format "%-34s %8d" "held nets" [dict size $held]]
 puts $report [format "%-34s %8d" "frozen nets routed again" [llength [dict keys $rerouted]]]
 puts $report [format "%-34s %8d" "held nets let go under new cells" [dict size $released]]
+puts $report [format "%-34s %8d" "of them clock nets" [dict size $released_clocks]]
 puts $report [format "%-34s %8d" "held nets changed" $changed_held]
 puts $report [format "%-34s %8d" "changed nets left unrouted" $unrouted]
 puts $report [format "%-34s %8d" "routing violations" $violations]
