@@ -87,11 +87,11 @@ $(ECO_PATCH)/edits.tcl: $(ECO_BUILD)/stamps/patch.sha
 eco-place: $(ECO_LAYOUT)/1_eco_place.odb
 
 $(ECO_BUILD)/stamps/place.sha: $(ECO_PATCH)/edits.tcl $(FINAL_DIR)/$(TOP).def FORCE
-	$(call input_hash,$(ECO_PATCH)/edits.tcl $(FROZEN_DB) eco/place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+	$(call input_hash,$(ECO_PATCH)/edits.tcl $(FROZEN_DB) $(FINAL_DIR)/$(TOP).spef eco/place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 
 $(ECO_LAYOUT)/1_eco_place.odb: $(ECO_BUILD)/stamps/place.sha
 	@mkdir -p $(ECO_LAYOUT) $(ECO_REPORTS) $(ECO_LOGS)
-	$(call run_layout,eco/place.tcl,$(FROZEN_DB),$@,$(ECO_LOGS)/1_eco_place.log,ECO_EDITS=$(ECO_PATCH)/edits.tcl FLOW_REPORTS=$(ECO_REPORTS))
+	$(call run_layout,eco/place.tcl,$(FROZEN_DB),$@,$(ECO_LOGS)/1_eco_place.log,ECO_EDITS=$(ECO_PATCH)/edits.tcl ECO_FROZEN_SPEF=$(FINAL_DIR)/$(TOP).spef FLOW_REPORTS=$(ECO_REPORTS))
 	@cat $(ECO_REPORTS)/eco_place.rpt
 
 # ============================================================================

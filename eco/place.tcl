@@ -17,6 +17,22 @@ set db    [ord::get_db]
 
 remove_fillers
 
+# Clock-pin slew of every leaf at SS on the frozen wires, for the choice of
+# leaves for the new flops below
+read_spef $::env(ECO_FROZEN_SPEF)
+set leaf_slew {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  dict set leaf_slew [$net getName] $worst
+}
+
 set frozen_status {}
 foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] [$inst getPlacementStatus]
@@ -212,6 +228,10 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} continue
   dict set leaves [$net getName] 1
 }
+# A leaf takes new flops only if its clock pins see at most 52 ps of slew at
+# SS before the change, about 38 ps at TT. Four new flops raised a leaf's TT
+# slew by up to 11 ps, so the TT target of 55 ps then holds.
+set leaf_slew_limit 52.0
 set free_leaves {}
 dict for {name unused} $leaves {
   set net [$block findNet $name]
@@ -223,13 +243,14 @@ dict for {name unused} $leaves {
     }
   }
   if {$serves_port} continue
+  if {![dict exists $leaf_slew $name] || [dict get $leaf_slew $name] > $leaf_slew_limit} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       dict set free_leaves $name [centre [$iterm getInst]]
     }
   }
 }
-puts "eco: [dict size $free_leaves] plain clk_core leaves without port registers"
+puts "eco: [dict size $free_leaves] plain clk_core leaves without port registers, at most $leaf_slew_limit ps of slew at SS"
 if {![dict size $free_leaves]} {
   error "eco: no plain clk_core leaf to hang the new flops on"
 }
