@@ -24,3 +24,6 @@ handoff-0 (fred),sign-off and hand-off views,52.8,0.0,12.2,0,0,16961,,handoff-ho
 handoff-0 (fred_eco),sign-off and hand-off views,26.7,0.0,9.0,0,0,17023,0,handoff-hold-arcs.rst
 signoff-102 (fred),sign-off,52.8,0.0,12.2,0,0,16961,,signoff-102.rst
 signoff-102 (fred_eco),sign-off,26.7,0.0,9.0,0,0,17023,0,signoff-102.rst
+signoff-110a (fred_eco),sign-off (nearest-leaf ECO),64.0,0.0,10.4,0,0,,0,signoff-110.rst
+signoff-110 (fred),sign-off,63.9,0.0,12.3,0,0,16412,,signoff-110.rst
+signoff-110 (fred_eco),sign-off,62.4,0.0,11.1,0,0,16472,0,signoff-110.rst
