@@ -27,3 +27,5 @@ signoff-102 (fred_eco),sign-off,26.7,0.0,9.0,0,0,17023,0,signoff-102.rst
 signoff-110a (fred_eco),sign-off (nearest-leaf ECO),64.0,0.0,10.4,0,0,,0,signoff-110.rst
 signoff-110 (fred),sign-off,63.9,0.0,12.3,0,0,16412,,signoff-110.rst
 signoff-110 (fred_eco),sign-off,62.4,0.0,11.1,0,0,16472,0,signoff-110.rst
+signoff-111 (fred),sign-off at ae9ba22,63.9,0.0,12.3,0,0,16412,,signoff-111.rst
+signoff-111 (fred_eco),sign-off at ae9ba22,62.4,0.0,11.1,0,0,16472,0,signoff-111.rst
