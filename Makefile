@@ -26,11 +26,11 @@ THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 include tools/tools.mk
 .DEFAULT_GOAL := all
 -include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk checks/mutant_proofs/mutant_proofs.mk
-include flow/handoff.mk flow/pin_order.mk checks/retention/retention.mk
+include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk checks/retention/retention.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
         signoff-timing ci ci-flow equivalence early floorplan-check final-check \
-        final-check-fault floorplan-check-fault ci-checks-fault run-floorplan-check \
+        final-check-fault floorplan-check-fault spare-check-fault ci-checks-fault run-floorplan-check \
         run-final-check run-ci-checks picture clean-flow early-eco FORCE
 .DELETE_ON_ERROR:
 
@@ -61,8 +61,10 @@ $(STAMP_DIR)/scan_swap.sha: $(LAYOUT_DIR)/2_power_grid.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/2_power_grid.odb flow/scan_swap.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/global_place.sha: $(LAYOUT_DIR)/3_scan_swap.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb flow/global_place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
-$(STAMP_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/spares.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/4_global_place.odb flow/spares.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+$(STAMP_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/4_1_spares.odb FORCE
+	$(call input_hash,$(LAYOUT_DIR)/4_1_spares.odb flow/scan_stitch.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/ci_checks.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/5_scan_stitch.odb flow/ci_checks.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/detail_place.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
@@ -78,11 +80,11 @@ $(STAMP_DIR)/finish.sha: $(LAYOUT_DIR)/9_detail_route.odb FORCE
 $(STAMP_DIR)/gds.sha: $(FINAL_DIR)/$(TOP).def FORCE
 	$(call input_hash,$(FINAL_DIR)/$(TOP).def flow/merge_gds.py flow/settings.tcl,$(shell klayout -v 2>/dev/null))
 $(STAMP_DIR)/final_check.sha: $(FINAL_DIR)/$(TOP).def FORCE
-	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/10_finish.odb checks/floorplan_check.tcl $(FLOW_BASE),$(LAYOUT_VERSION))
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/10_finish.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED),$(LAYOUT_VERSION))
 $(STAMP_DIR)/equivalence.sha: $(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 $(STAMP_DIR)/floorplan_check.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/6_detail_place.odb checks/floorplan_check.tcl $(FLOW_BASE),$(LAYOUT_VERSION))
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/6_detail_place.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED),$(LAYOUT_VERSION))
 $(STAMP_DIR)/early.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.def $(SDC_FILES) $(wildcard signoff/fred*.toml design.json),$(shell signoff --version 2>/dev/null))
 
@@ -123,8 +125,12 @@ $(LAYOUT_DIR)/4_global_place.odb: $(STAMP_DIR)/global_place.sha
 	$(call run_layout,flow/global_place.tcl,$(LAYOUT_DIR)/3_scan_swap.odb,$@,$(LOG_DIR)/4_global_place.log)
 	@cat $(REPORT_DIR)/global_place_slack.rpt
 
+$(LAYOUT_DIR)/4_1_spares.odb: $(STAMP_DIR)/spares.sha
+	$(call run_layout,flow/spares.tcl,$(LAYOUT_DIR)/4_global_place.odb,$@,$(LOG_DIR)/4_1_spares.log)
+	@tail -7 $(REPORT_DIR)/spares.rpt
+
 $(LAYOUT_DIR)/5_scan_stitch.odb: $(STAMP_DIR)/scan_stitch.sha
-	$(call run_layout,flow/scan_stitch.tcl,$(LAYOUT_DIR)/4_global_place.odb,$@,$(LOG_DIR)/5_scan_stitch.log)
+	$(call run_layout,flow/scan_stitch.tcl,$(LAYOUT_DIR)/4_1_spares.odb,$@,$(LOG_DIR)/5_scan_stitch.log)
 
 $(LAYOUT_DIR)/5_scan_stitch.v: $(LAYOUT_DIR)/5_scan_stitch.odb
 	@test -f $@
@@ -302,6 +308,22 @@ floorplan-check-fault: $(LAYOUT_DIR)/6_detail_place.odb
 	@if $(MAKE) --no-print-directory run-floorplan-check DATABASE=$(BUILD)/fault/placed.odb; then \
 	  echo "floorplan check passed a broken layout"; exit 1; \
 	else echo "floorplan check failed on the broken layout, as it must"; fi
+
+# Every kind of spare fault planted must be named among the faults of the
+# check's report, which follow its figures after a blank line.
+SPARE_FAULT_KINDS := reach inputs outputs keepers donttouch
+
+spare-check-fault: $(LAYOUT_DIR)/6_detail_place.odb
+	@mkdir -p $(BUILD)/fault
+	rm -f $(BUILD)/fault/floorplan_check_placed.rpt
+	$(call run_layout,tests/cases/spare_faults.tcl,$<,$(BUILD)/fault/spares.odb,$(LOG_DIR)/spare_faults.log)
+	@if $(MAKE) --no-print-directory run-floorplan-check DATABASE=$(BUILD)/fault/spares.odb CHECK_SPARES_USED=; then \
+	  echo "floorplan check passed broken spare groups"; exit 1; fi
+	@for kind in $(SPARE_FAULT_KINDS); do \
+	  sed -n '/^$$/,$$p' $(BUILD)/fault/floorplan_check_placed.rpt | grep -q "^$$kind " \
+	    || { echo "floorplan check missed the $$kind fault of the spare groups"; exit 1; }; \
+	done
+	@echo "floorplan check failed on the broken spare groups, as it must"
 
 ci-checks-fault: $(LAYOUT_DIR)/5_scan_stitch.odb
 	@mkdir -p $(BUILD)/fault

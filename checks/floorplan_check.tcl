@@ -5,8 +5,9 @@
 
 # Run in the layout tool from the project root. FLOW_IN names the database,
 # CHECK_STAGE is floorplan (before placement, scan flops swapped in), placed
-# or routed, and FLOW_REPORTS the folder of the report. Any fault, or a step
-# that cannot be made, ends the run with exit 1.
+# or routed, and FLOW_REPORTS the folder of the report. CHECK_SPARES_USED may
+# name the list of spare cells in use, one instance a line. Any fault, or a
+# step that cannot be made, ends the run with exit 1.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -559,6 +560,307 @@ if {$stage in {placed routed}} {
       continue
     }
     figure "release region $dest density" [format "%.1f %% (%.0f um2 free)" [expr {100 * $used / $room}] [expr {$room - $used}]]
+  }
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# A group spare_cNN (clk_core) or spare_fNN (clk_fabric) holds the 14 spares
+# and two keeper inverters, keepK from the QN to the D of flopK, so that an
+# unused spare flop holds its value. The keepers are no spares.
+set spare_members {
+  flop0 SDFHx1_ASAP7_75t_L   flop1 SDFHx1_ASAP7_75t_L
+  nand0 NAND2x1_ASAP7_75t_L  nand1 NAND2x1_ASAP7_75t_L
+  nor0  NOR2x1_ASAP7_75t_L   nor1  NOR2x1_ASAP7_75t_L
+  inv0  INVx1_ASAP7_75t_L    inv1  INVx1_ASAP7_75t_L
+  aoi   AOI22x1_ASAP7_75t_L  oai   OAI22x1_ASAP7_75t_L
+  xor   XOR2x2_ASAP7_75t_L   buf   BUFx2_ASAP7_75t_L
+  tielo TIELOx1_ASAP7_75t_L  tiehi TIEHIx1_ASAP7_75t_L
+  keep0 INVx1_ASAP7_75t_L    keep1 INVx1_ASAP7_75t_L
+}
+set spare_gates      {nand0 nand1 nor0 nor1 inv0 inv1 aoi oai xor buf}
+set spare_groups_min 60
+set spare_reach      25.0
+set spare_shown      5
+
+# Faults of one kind past the first few are only counted.
+set spare_faults {}
+proc spare_fault {kind text} {
+  dict incr ::spare_faults $kind
+  if {[dict get $::spare_faults $kind] <= $::spare_shown} {
+    fault $kind $text
+  }
+}
+
+proc pin_name {iterm} {
+  return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# Driver of a net, followed back through the buffers and inverter pairs
+# that repair may have added, and the number of inverters passed
+proc source_of {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "INPUT"} { return [list "port [$port getName]" $inverters] }
+      }
+      return [list nothing $inverters]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master] || [string match spare_* [$inst getName]]} {
+      return [list $driver $inverters]
+    }
+    if {[regexp {^(INV|CKINV)} $master]} { incr inverters }
+    set net [[$inst getFirstInput] getNet]
+  }
+  return [list nothing $inverters]
+}
+
+proc driven_by {net iterm} {
+  if {$net eq "NULL"} { return 0 }
+  lassign [source_of $net] driver inverters
+  expr {$driver eq $iterm && $inverters % 2 == 0}
+}
+
+# Loads of a spare flop's QN, through buffers and inverters, other than scan
+# inputs, the lockup latch, scan_out and its keeper
+proc stray_loads {net keeper} {
+  set stray {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$inst eq $keeper || ($pin eq "SI" && [regexp {^SDFH} $master]) || ($pin eq "D" && $master eq $::scan_lockup_master)} {
+        continue
+      }
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![string match spare_* [$inst getName]]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+        continue
+      }
+      lappend stray [pin_name $iterm]
+    }
+    foreach port [$net getBTerms] {
+      if {![string match scan_out* [$port getName]]} { lappend stray "port [$port getName]" }
+    }
+  }
+  return $stray
+}
+
+# Largest Manhattan distance from a cell centre to the nearest group box
+proc farthest_cell {centres boxes} {
+  set worst -1.0
+  set worst_name ""
+  set beyond 0
+  foreach {name x y} $centres {
+    set nearest 1e30
+    foreach {lx ly ux uy} $boxes {
+      set dx [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0)}]
+      set dy [expr {$y < $ly ? $ly - $y : ($y > $uy ? $y - $uy : 0)}]
+      if {$dx + $dy < $nearest} {
+        set nearest [expr {$dx + $dy}]
+        if {$nearest == 0} break
+      }
+    }
+    if {$nearest > $::spare_reach * $::dbu} { incr beyond }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_name $name
+    }
+  }
+  list [microns $worst] $worst_name $beyond
+}
+
+if {$stage in {placed routed}} {
+  set used {}
+  if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    if {[catch {open $::env(CHECK_SPARES_USED)} handle]} {
+      fault spares "used-spares list: $handle"
+    } else {
+      foreach line [split [read $handle] \n] {
+        if {[string trim $line] ne ""} { dict set used [string trim $line] 1 }
+      }
+      close $handle
+    }
+  }
+
+  # Groups and their members
+  set spare_groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[cf]\d\d)_(\w+)$} [$inst getName] -> group member]} continue
+    if {![dict exists $spare_members $member]} {
+      spare_fault spares "[$inst getName] is no member of a spare group"
+      continue
+    }
+    dict set spare_groups $group $member $inst
+  }
+  foreach name [dict keys $used] {
+    if {![regexp {^(spare_[cf]\d\d)_(\w+)$} $name -> group member] || $member ni [dict keys $spare_members]
+        || [string match keep* $member] || ![dict exists $spare_groups $group $member]} {
+      spare_fault spares "the used-spares list names $name, which is no spare of the layout"
+    }
+  }
+
+  set core_groups   0
+  set fabric_groups 0
+  set spare_cells   0
+  set spare_area    0.0
+  set boxes {}
+  dict for {group members} $spare_groups {
+    set clock [expr {[string index $group 6] eq "c" ? "clk_core" : "clk_fabric"}]
+    if {$clock eq "clk_core"} { incr core_groups } else { incr fabric_groups }
+    set missing {}
+    foreach {member master} $spare_members {
+      if {![dict exists $members $member]} {
+        lappend missing $member
+        continue
+      }
+      set inst [dict get $members $member]
+      if {[[$inst getMaster] getName] ne $master} {
+        spare_fault spares "[$inst getName] is [[$inst getMaster] getName], not $master"
+      }
+      # The flops take dont_touch in the finish stage, after the tree and
+      # the last hold repair have connected them.
+      if {[catch {$inst isDoNotTouch} touch]} {
+        spare_fault donttouch "[$inst getName]: the dont_touch flag cannot be read ($touch)"
+      } elseif {!$touch && ($stage eq "routed" || ![string match flop* $member])} {
+        spare_fault donttouch "[$inst getName] is not dont_touch"
+      }
+      if {![string match keep* $member]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + [area [$inst getBBox]]}]
+      }
+    }
+    if {[llength $missing]} {
+      spare_fault spares "$group lacks [join $missing {, }]"
+    }
+
+    set lx {}
+    set ly {}
+    set ux {}
+    set uy {}
+    dict for {member inst} $members {
+      if {![$inst isPlaced]} continue
+      set box [$inst getBBox]
+      lappend lx [$box xMin]
+      lappend ly [$box yMin]
+      lappend ux [$box xMax]
+      lappend uy [$box yMax]
+    }
+    if {[llength $lx]} {
+      lappend boxes [tcl::mathfunc::min {*}$lx] [tcl::mathfunc::min {*}$ly] [tcl::mathfunc::max {*}$ux] [tcl::mathfunc::max {*}$uy]
+    }
+
+    # Unused gates: inputs on tie cells, outputs without load
+    foreach member $spare_gates {
+      if {![dict exists $members $member] || [dict exists $used ${group}_$member]} continue
+      foreach iterm [[dict get $members $member] getITerms] {
+        if {[$iterm isInputSignal]} {
+          if {[$iterm getNet] eq "NULL"} {
+            spare_fault inputs "[pin_name $iterm] is open"
+            continue
+          }
+          set driver [lindex [source_of [$iterm getNet]] 0]
+          if {[string match {port *} $driver] || $driver eq "nothing"} {
+            spare_fault inputs "[pin_name $iterm] is driven by $driver, not a tie cell"
+          } elseif {![regexp {^TIE(HI|LO)} [[[$driver getInst] getMaster] getName]]} {
+            spare_fault inputs "[pin_name $iterm] is driven by [pin_name $driver], not a tie cell"
+          }
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [pin_name $load] : [continue]}}]
+          lappend loads {*}[lmap port [$net getBTerms] {string cat "port " [$port getName]}]
+          if {[llength $loads]} {
+            spare_fault outputs "[pin_name $iterm] of an unused spare drives [lindex $loads 0][expr {[llength $loads] > 1 ? " and [expr {[llength $loads] - 1}] more" : ""}]"
+          }
+        }
+      }
+    }
+
+    # Unused flops: clock, scan enable, chain and keeper
+    foreach k {0 1} {
+      if {![dict exists $members flop$k] || [dict exists $used ${group}_flop$k]} continue
+      set flop [dict get $members flop$k]
+      set keeper [expr {[dict exists $members keep$k] ? [dict get $members keep$k] : ""}]
+      foreach pin {CLK SE SI D} {
+        if {[[$flop findITerm $pin] getNet] eq "NULL"} {
+          spare_fault inputs "[plain [$flop getName]]/$pin is open"
+        }
+      }
+      set name [$flop getName]
+      set flop_clock [expr {[dict exists $clock_of $name] ? [dict get $clock_of $name] : "no clock"}]
+      if {$flop_clock ne $clock} {
+        spare_fault inputs "$name is clocked by $flop_clock, its group by $clock"
+      }
+      set enable [[$flop findITerm SE] getNet]
+      if {$enable ne "NULL"} {
+        lassign [source_of $enable] driver inverters
+        if {$driver ne "port scan_en" || $inverters % 2} {
+          spare_fault inputs "$name/SE is not on scan_en"
+        }
+      }
+      if {$keeper eq "" || ![driven_by [[$flop findITerm D] getNet] [$keeper findITerm Y]]} {
+        spare_fault keepers "$name/D is not driven by keep$k of its group"
+      }
+      set output [[$flop findITerm QN] getNet]
+      if {$output eq "NULL"} {
+        spare_fault keepers "$name/QN is open"
+        continue
+      }
+      if {$keeper ne "" && ![driven_by [[$keeper findITerm A] getNet] [$flop findITerm QN]]} {
+        spare_fault keepers "[$keeper getName]/A is not on the QN of $name"
+      }
+      set stray [stray_loads $output $keeper]
+      if {[llength $stray]} {
+        spare_fault keepers "$name/QN feeds [lindex $stray 0][expr {[llength $stray] > 1 ? " and [expr {[llength $stray] - 1}] more" : ""}]"
+      }
+    }
+  }
+
+  # Reach of the groups over every standard cell
+  set centres {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    lappend centres [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+
+  figure "spare groups" "[dict size $spare_groups] ($core_groups clk_core, $fabric_groups clk_fabric)"
+  figure "spare cells" [format "%d, %.1f um2, %.2f %% of cell area" $spare_cells $spare_area [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}]]
+  if {[dict size $spare_groups] < $spare_groups_min} {
+    fault spares "[dict size $spare_groups] spare groups, at least $spare_groups_min asked"
+  }
+  if {![llength $boxes]} {
+    fault reach "no placed spare group to measure from"
+  } else {
+    lassign [farthest_cell $centres $boxes] farthest far_cell beyond
+    figure "farthest cell from a spare group" [format "%.2f um (%s)" $farthest [plain $far_cell]]
+    if {$farthest > $spare_reach} {
+      fault reach [format "%d cells lie more than %.0f um from a spare group, %s at %.2f um" $beyond $spare_reach [plain $far_cell] $farthest]
+    }
+  }
+  figure "used spares" [expr {[dict size $used] ? "[dict size $used] listed in $::env(CHECK_SPARES_USED)" : "none"}]
+  dict for {kind count} $spare_faults {
+    if {$count > $spare_shown} {
+      fault $kind "[expr {$count - $spare_shown}] more faults of this kind"
+    }
   }
 }
 

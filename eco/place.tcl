@@ -360,6 +360,9 @@ foreach flop $new_flops {
     if {$successor eq "NULL"} continue
     if {![core_flop [$successor getInst]]} continue
 
+    # A spare flop keeps its own scan links, so the change touches no spare.
+    if {[$before isDoNotTouch] || [[$successor getInst] isDoNotTouch]} continue
+
     # The new flop takes the successor's scan input, and its QN, which
     # already drives its own loads, feeds the successor.
     set scan_net [$successor getNet]

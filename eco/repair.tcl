@@ -55,7 +55,9 @@ if {$worst_setup < $eco_setup_margin || $worst_hold < $eco_hold_margin || $slew_
   set frozen_names {}
   set frozen_status {}
   foreach inst $frozen {
-    lappend frozen_names [$inst getName]
+    if {![$inst isDoNotTouch]} {
+      lappend frozen_names [$inst getName]
+    }
     dict set frozen_status [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }

@@ -136,6 +136,20 @@ set grid_cut_pitch {
 }
 
 # ============================================================================
+# Spares
+# ============================================================================
+
+# A grid of 20 um leaves every point within 20 um of a site, which keeps a
+# group's spread and its legalization inside the 25 um reach.
+set spare_pitch         22.0
+set spare_reach         21.0
+set spare_channel_width 0.3
+set spare_group_width   4.0
+set spare_mouth_depth   2.0
+set spare_clearance     1.0
+set spare_beside        4.0
+
+# ============================================================================
 # Scan
 # ============================================================================
 
