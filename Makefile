@@ -25,7 +25,7 @@ THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 include tools/tools.mk
 .DEFAULT_GOAL := all
--include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk checks/mutant_proofs/mutant_proofs.mk
+-include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk eco/metal.mk eco/metal_layout.mk checks/mutant_proofs/mutant_proofs.mk
 include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk checks/retention/retention.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
@@ -202,7 +202,10 @@ ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4
 .PHONY: signoff-fred signoff-fred_eco
 
 signoff: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
-	$(MAKE) --no-print-directory -j 2 signoff-fred signoff-fred_eco
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-fred signoff-fred_eco || status=1; \
+	$(MAKE) --no-print-directory signoff-fred_metal || status=1; \
+	exit $$status
 
 signoff-fred: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
 	@mkdir -p $(LOG_DIR)

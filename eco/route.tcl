@@ -46,12 +46,15 @@ proc clock_net {net} {
   return 0
 }
 
+# A metal-only change holds every wire but those of the changed nets.
+set hold_all [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "all"}]
+
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[dict exists $changed [$net getName]]} continue
   if {[$net getWire] eq "NULL"} continue
-  if {[clock_net $net] || [llength [$net getBTerms]]} {
+  if {$hold_all || [clock_net $net] || [llength [$net getBTerms]]} {
     dict set held [$net getName] $net
   }
 }
@@ -144,6 +147,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [violation_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
+    if {[dict exists $held $name] && $hold_all} {
+      error "eco route: held net $name is in a routing violation"
+    }
     if {[dict exists $held $name]} {
       # A held net under a new cell is let go and routed again. The
       # legalizer does not see wires, so a new flop can land under a clock

@@ -174,9 +174,11 @@ endef
 
 fred_FACTS     ?= $(SIGNOFF_DIR)/timing/$(HANDOFF_MAIN_MODE)
 fred_eco_FACTS ?= $(ECO_SIGNOFF_DIR)/timing/$(HANDOFF_MAIN_MODE)
+fred_metal_FACTS ?= $(METAL_SIGNOFF_DIR)/timing/$(HANDOFF_MAIN_MODE)
 
 $(eval $(call handoff_level,fred,$(LAYOUT_DIR)/10_finish.odb,$(FINAL_DIR)/$(TOP)))
 $(eval $(call handoff_level,fred_eco,$(ECO_LAYOUT)/7_eco_finish.odb,$(ECO_FINAL)/$(TOP)))
+$(eval $(call handoff_level,fred_metal,$(METAL_LAYOUT)/3_metal_finish.odb,$(METAL_FINAL)/$(TOP)))
 
 # ============================================================================
 # Fault cases
