@@ -301,7 +301,7 @@ $(ECO_BUILD)/stamps/early.ok: $(ECO_BUILD)/stamps/early.sha $(MACRO_VIEW)
 	@tail -3 $(ECO_LOGS)/early.log
 	cp $< $@
 
-ci: function function-eco ci-flow equivalence floorplan-check early early-eco
+ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal
 
 # Each fault case breaks a copy of the layout or of the constraints; the
 # target passes only if the check then fails.
@@ -314,7 +314,7 @@ floorplan-check-fault: $(LAYOUT_DIR)/6_detail_place.odb
 
 # Every kind of spare fault planted must be named among the faults of the
 # check's report, which follow its figures after a blank line.
-SPARE_FAULT_KINDS := reach inputs outputs keepers donttouch
+SPARE_FAULT_KINDS := reach inputs outputs flops donttouch
 
 spare-check-fault: $(LAYOUT_DIR)/6_detail_place.odb
 	@mkdir -p $(BUILD)/fault

@@ -567,9 +567,9 @@ if {$stage in {placed routed}} {
 # Spare cells
 # ============================================================================
 
-# A group spare_cNN (clk_core) or spare_fNN (clk_fabric) holds the 14 spares
-# and two keeper inverters, keepK from the QN to the D of flopK, so that an
-# unused spare flop holds its value. The keepers are no spares.
+# A group spare_cNN (clk_core) or spare_fNN (clk_fabric) holds 14 spares. An
+# unused spare flop takes the scan enable on D as on SE, so that it is timed
+# in mode scan and holds 0 in mode func.
 set spare_members {
   flop0 SDFHx1_ASAP7_75t_L   flop1 SDFHx1_ASAP7_75t_L
   nand0 NAND2x1_ASAP7_75t_L  nand1 NAND2x1_ASAP7_75t_L
@@ -578,7 +578,6 @@ set spare_members {
   aoi   AOI22x1_ASAP7_75t_L  oai   OAI22x1_ASAP7_75t_L
   xor   XOR2x2_ASAP7_75t_L   buf   BUFx2_ASAP7_75t_L
   tielo TIELOx1_ASAP7_75t_L  tiehi TIEHIx1_ASAP7_75t_L
-  keep0 INVx1_ASAP7_75t_L    keep1 INVx1_ASAP7_75t_L
 }
 set spare_gates      {nand0 nand1 nor0 nor1 inv0 inv1 aoi oai xor buf}
 set spare_groups_min 60
@@ -624,15 +623,9 @@ proc source_of {net} {
   return [list nothing $inverters]
 }
 
-proc driven_by {net iterm} {
-  if {$net eq "NULL"} { return 0 }
-  lassign [source_of $net] driver inverters
-  expr {$driver eq $iterm && $inverters % 2 == 0}
-}
-
 # Loads of a spare flop's QN, through buffers and inverters, other than scan
-# inputs, the lockup latch, scan_out and its keeper
-proc stray_loads {net keeper} {
+# inputs, the lockup latch and scan_out
+proc stray_loads {net} {
   set stray {}
   set nets [list $net]
   set seen {}
@@ -646,7 +639,7 @@ proc stray_loads {net keeper} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$inst eq $keeper || ($pin eq "SI" && [regexp {^SDFH} $master]) || ($pin eq "D" && $master eq $::scan_lockup_master)} {
+      if {($pin eq "SI" && [regexp {^SDFH} $master]) || ($pin eq "D" && $master eq $::scan_lockup_master)} {
         continue
       }
       if {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![string match spare_* [$inst getName]]} {
@@ -712,7 +705,7 @@ if {$stage in {placed routed}} {
   }
   foreach name [dict keys $used] {
     if {![regexp {^(spare_[cf]\d\d)_(\w+)$} $name -> group member] || $member ni [dict keys $spare_members]
-        || [string match keep* $member] || ![dict exists $spare_groups $group $member]} {
+        || ![dict exists $spare_groups $group $member]} {
       spare_fault spares "the used-spares list names $name, which is no spare of the layout"
     }
   }
@@ -742,10 +735,8 @@ if {$stage in {placed routed}} {
       } elseif {!$touch && ($stage eq "routed" || ![string match flop* $member])} {
         spare_fault donttouch "[$inst getName] is not dont_touch"
       }
-      if {![string match keep* $member]} {
-        incr spare_cells
-        set spare_area [expr {$spare_area + [area [$inst getBBox]]}]
-      }
+      incr spare_cells
+      set spare_area [expr {$spare_area + [area [$inst getBBox]]}]
     }
     if {[llength $missing]} {
       spare_fault spares "$group lacks [join $missing {, }]"
@@ -793,11 +784,10 @@ if {$stage in {placed routed}} {
       }
     }
 
-    # Unused flops: clock, scan enable, chain and keeper
+    # Unused flops: clock, scan enable on SE and D, chain
     foreach k {0 1} {
       if {![dict exists $members flop$k] || [dict exists $used ${group}_flop$k]} continue
       set flop [dict get $members flop$k]
-      set keeper [expr {[dict exists $members keep$k] ? [dict get $members keep$k] : ""}]
       foreach pin {CLK SE SI D} {
         if {[[$flop findITerm $pin] getNet] eq "NULL"} {
           spare_fault inputs "[plain [$flop getName]]/$pin is open"
@@ -808,27 +798,22 @@ if {$stage in {placed routed}} {
       if {$flop_clock ne $clock} {
         spare_fault inputs "$name is clocked by $flop_clock, its group by $clock"
       }
-      set enable [[$flop findITerm SE] getNet]
-      if {$enable ne "NULL"} {
+      foreach pin {SE D} {
+        set enable [[$flop findITerm $pin] getNet]
+        if {$enable eq "NULL"} continue
         lassign [source_of $enable] driver inverters
         if {$driver ne "port scan_en" || $inverters % 2} {
-          spare_fault inputs "$name/SE is not on scan_en"
+          spare_fault flops "$name/$pin is not on scan_en"
         }
-      }
-      if {$keeper eq "" || ![driven_by [[$flop findITerm D] getNet] [$keeper findITerm Y]]} {
-        spare_fault keepers "$name/D is not driven by keep$k of its group"
       }
       set output [[$flop findITerm QN] getNet]
       if {$output eq "NULL"} {
-        spare_fault keepers "$name/QN is open"
+        spare_fault flops "$name/QN is open"
         continue
       }
-      if {$keeper ne "" && ![driven_by [[$keeper findITerm A] getNet] [$flop findITerm QN]]} {
-        spare_fault keepers "[$keeper getName]/A is not on the QN of $name"
-      }
-      set stray [stray_loads $output $keeper]
+      set stray [stray_loads $output]
       if {[llength $stray]} {
-        spare_fault keepers "$name/QN feeds [lindex $stray 0][expr {[llength $stray] > 1 ? " and [expr {[llength $stray] - 1}] more" : ""}]"
+        spare_fault flops "$name/QN feeds [lindex $stray 0][expr {[llength $stray] > 1 ? " and [expr {[llength $stray] - 1}] more" : ""}]"
       }
     }
   }

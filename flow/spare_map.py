@@ -15,7 +15,6 @@ TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[^\s;]+|;')
 MEMBER = re.compile(r"^(spare_([cf])\d\d)_(\w+)$")
 SPARES = ("flop0", "flop1", "nand0", "nand1", "nor0", "nor1", "inv0", "inv1",
           "aoi", "oai", "xor", "buf", "tielo", "tiehi")
-KEEPERS = ("keep0", "keep1")
 CLOCKS = {"c": "clk_core", "f": "clk_fabric"}
 BEGIN = ".. spare-map begin"
 END = ".. spare-map end"
@@ -118,7 +117,7 @@ def build_groups(components, sizes):
     groups = {}
     for component in components:
         group, clock, member = MEMBER.match(component["name"]).groups()
-        if member not in SPARES + KEEPERS:
+        if member not in SPARES:
             raise MapError(f"{component['name']} is no member of a spare group")
         if component["place"] is None:
             raise MapError(f"{component['name']} is not placed")
@@ -193,14 +192,13 @@ def section(path, used_path, design, units, groups, used):
 
     core = sum(1 for entry in groups.values() if entry["clock"] == "clk_core")
     spares = sum(1 for entry in groups.values() for member in entry["members"] if member in SPARES)
-    keepers = sum(1 for entry in groups.values() for member in entry["members"] if member in KEEPERS)
     intro = (f"The {len(groups)} spare groups of {design} are listed below with the centre of each "
              f"group's box in um from the lower-left corner of the die and the number of spare "
              f"cells of each type.")
     if used_path:
         intro += f" The last column names the spares that the list {used_path} marks as used."
     total = (f"In all, {len(groups)} groups ({core} on clk_core, {len(groups) - core} on clk_fabric) "
-             f"hold {spares} spare cells and {keepers} keeper inverters")
+             f"hold {spares} spare cells")
     total += f", and {sum(len(names) for names in used.values())} spares are used." if used_path else "."
 
     lines = [

@@ -205,16 +205,16 @@ while {$worst > $spare_reach} {
 # ============================================================================
 
 # Each gate's inputs are tied so that its series stack is held off: low for
-# NAND, AOI, XOR, inverter and buffer, high for NOR and OAI. Each flop holds
-# its value through its own keeper inverter, so its D pin is timed and it
-# does not toggle in functional mode. The flops stay free of dont_touch
-# until the finish stage, because the scan stitch, the tree builder and hold
-# repair must still connect their clock, scan and enable pins.
+# NAND, AOI, XOR, inverter and buffer, high for NOR and OAI. Each flop takes
+# the scan enable on D as on SE. D is then timed from the scan_en port in
+# mode scan and held by its case analysis in mode func, as SE is, so the
+# flop loads 0 and keeps it, and the equivalence check sees a constant next
+# state. The flops stay free of dont_touch until the finish stage, because
+# the scan stitch, the tree builder and hold repair must still connect their
+# clock, scan and enable pins.
 set group_cells {
   flop0 SDFHx1_ASAP7_75t_L  {}
   flop1 SDFHx1_ASAP7_75t_L  {}
-  keep0 INVx1_ASAP7_75t_L   {}
-  keep1 INVx1_ASAP7_75t_L   {}
   nand0 NAND2x1_ASAP7_75t_L lo
   nand1 NAND2x1_ASAP7_75t_L lo
   nor0  NOR2x1_ASAP7_75t_L  hi
@@ -228,7 +228,7 @@ set group_cells {
   tielo TIELOx1_ASAP7_75t_L {}
   tiehi TIEHIx1_ASAP7_75t_L {}
 }
-set first_row {flop0 keep0 nand0 nor0 inv0 aoi xor tielo}
+set first_row {flop0 nand0 nor0 inv0 aoi xor tielo}
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set counts [dict create clk_core 0 clk_fabric 0]
@@ -263,16 +263,10 @@ foreach site $sites {
   set clock_net [[$block findBTerm $clock] getNet]
   foreach bit {0 1} {
     set flop [dict get $insts flop$bit]
-    set keep [dict get $insts keep$bit]
-    set output [odb::dbNet_create $block ${group}_q$bit]
-    set input  [odb::dbNet_create $block ${group}_d$bit]
-    [$flop findITerm QN] connect $output
-    [$keep findITerm A] connect $output
-    [$keep findITerm Y] connect $input
-    [$flop findITerm D] connect $input
+    [$flop findITerm QN] connect [odb::dbNet_create $block ${group}_q$bit]
+    [$flop findITerm D] connect $scan_enable
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $scan_enable
-    $input setDoNotTouch 1
   }
   $low  setDoNotTouch 1
   $high setDoNotTouch 1
@@ -304,7 +298,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^spare_[cf]\d+_(flop|nand|nor|inv|aoi|oai|xor|buf|tie)} [$inst getName]]} {
+  if {[regexp {^spare_[cf]\d+_} [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
   }
 }

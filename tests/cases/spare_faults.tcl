@@ -28,8 +28,19 @@ if {[dict size $groups] < 2} {
 proc reconnect {inst pin net} {
   $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  if {$net ne "NULL"} { $iterm connect $net }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  if {$net ne "NULL"} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+  }
   $inst setDoNotTouch 1
 }
 
@@ -73,10 +84,10 @@ $load connect $output
 # A spare input left open
 reconnect [$block findInst ${group}_nor1] B NULL
 
-# flop0 held by the keeper of flop1
-reconnect [$block findInst ${group}_flop0] D [[[$block findInst ${group}_keep1] findITerm Y] getNet]
+# flop0 with D tied low, the untimed endpoint that the scan enable avoids
+reconnect [$block findInst ${group}_flop0] D [$block findNet ${group}_lo]
 
-# A keeper that repair may resize or remove
-[$block findInst ${group}_keep0] setDoNotTouch 0
+# A spare that repair may resize or remove
+[$block findInst ${group}_buf] setDoNotTouch 0
 
 write_db $::env(FLOW_OUT)
