@@ -17,9 +17,10 @@ the enables and the event counters.
 Each destination releases at most one record per cycle, so the block moves up
 to four records per cycle when the tiles in flight belong to four dies.
 
-The datasheet covers two versions of the block. ``fred`` is the frozen design.
-``fred_eco`` adds a release throttle (section 13), with the same ports, pins
-and timing. Everything else in this datasheet holds for both.
+The datasheet covers three versions of the block. ``fred`` is the frozen
+design. ``fred_eco`` adds a release throttle (section 13), with the same ports,
+pins and timing. ``fred_metal`` adds to ``fred_eco`` a credit error flag in
+STATUS (section 14). Everything else in this datasheet holds for all three.
 
 2 Ports
 =======
@@ -270,9 +271,10 @@ All registers are 32 bits wide and live in the core domain. Offsets are on
    0x000          ID            RO      0x46524544   constant
    0x004          CTRL          RW      0x00000FF0   bit 0 ENABLE, bits 7:4 SOURCE_ENABLE,
                                                      bits 11:8 DEST_ENABLE, bit 16 CLEAR
-   0x008          STATUS        RO      see below    empty and idle flags
-   0x00C          THROTTLE      RW      0x00000000   ``fred_eco`` only, see section 13; unmapped in
-                                                     ``fred``
+   0x008          STATUS        RO      see below    empty and idle flags, and the credit error flag
+                                                     of ``fred_metal``
+   0x00C          THROTTLE      RW      0x00000000   ``fred_eco`` and ``fred_metal``, see section 13;
+                                                     unmapped in ``fred``
    0x040..0x04C   TABLE0..3     RW      0xE4E4E4E4   interleave table, sixteen entries a word
    0x080 + 16d    QUADS_d       RO      0            quads sent on ``qout{d}``
    0x084 + 16d    MARKERS_d     RO      0            markers sent on ``qout{d}``
@@ -307,7 +309,7 @@ With intake disabled, ``qin{s}_ready`` (or ``tkt_ready``) is low and what is
 already inside keeps draining. A disabled destination releases nothing and
 keeps its records.
 
-The STATUS fields are given below. A flag is 1 when the part is empty.
+The STATUS fields are given below. An empty flag is 1 when its part is empty.
 
 .. table:: STATUS fields
 
@@ -321,6 +323,8 @@ The STATUS fields are given below. A flag is 1 when the part is empty.
                             ticket pipeline)
    12     TICKET_EMPTY      ticket pipeline holds no ticket
    16     IDLE              ENABLE clear and bits 12:0 all set
+   17     CREDIT_ERROR      ``fred_metal`` only, see section 14; reads 0 in ``fred`` and
+                            ``fred_eco``
    ====== ================= ==========================================================
 
 Entry i of the interleave table, with i = {tile_y[2:0], tile_x[2:0]}, is held
@@ -504,3 +508,80 @@ MARKERS_d count what leaves, as before.
                     the reset pin falls may or may not (section 10).
    ================ ================================================================
 
+14 Credit error flag
+====================
+
+``fred_metal`` keeps a record in STATUS of any credit return beyond 8 since the
+last CLEAR or core reset, so that software can test all four egress ports for
+an over-return with one read. The flag is STATUS bit 17, CREDIT_ERROR. The
+throttle of section 13 and every other function are the same as in
+``fred_eco``.
+
+The bit is defined only in parts built from ``fred_metal``, and reads 0 in
+``fred`` and ``fred_eco``. ID reads 0x46524544 on every version, so software
+can tell ``fred_metal`` from the others only by the revision of the chip that
+contains the block. Software that must run on every version reads
+CREDIT_ERRORS_0 to CREDIT_ERRORS_3 instead.
+
+14.1 Register
+-------------
+
+The STATUS fields of ``fred_metal`` are given below. The other bits read 0, and
+a write to STATUS gets ERROR as on the other versions.
+
+.. table:: STATUS fields of fred_metal
+
+   ====== ================= ==========================================================
+   Bits   Field             Use
+   ====== ================= ==========================================================
+   3:0    INGRESS_EMPTY     as in section 9
+   7:4    QUEUE_EMPTY       as in section 9
+   11:8   BOARD_EMPTY       as in section 9
+   12     TICKET_EMPTY      as in section 9
+   16     IDLE              as in section 9
+   17     CREDIT_ERROR      a credit return beyond 8 on any ``qout{d}`` since the last
+                            CLEAR or core reset, 0 after the core reset
+   ====== ================= ==========================================================
+
+14.2 Setting and clearing
+-------------------------
+
+CREDIT_ERROR is set by exactly the events that CREDIT_ERRORS_d counts, on any
+of the four ports, at the same clk_core edge at which the counter takes the
+event. A return on ``qout{d}_credit`` sampled at edge n that CREDIT_ERRORS_d
+counts therefore sets the flag at edge n + 2. Once set, the flag stays set
+through further errors until CLEAR is written with 1 or the core is reset. At
+every clk_core edge the flag is 1 exactly when at least one CREDIT_ERRORS_d
+holds a value other than 0, as long as no counter has wrapped. A read of
+STATUS sees every error up to two clk_core cycles before the cycle in which the
+bridge performs the access, as a counter read does (section 7).
+
+A CTRL write with CLEAR set clears the flag at the same edge as the counters,
+and the flag follows the counters' rule of section 7: errors from the cycle of
+the access onward count. An error in the cycle in which the bridge performs the
+write therefore leaves CREDIT_ERROR set after the write, and an error in the
+cycle before is cleared with the counters. At the pin, a return sampled at the
+edge that begins the cycle of the access sets the flag again, and one sampled
+an edge earlier does not.
+
+14.3 Resets
+-----------
+
+The effect of each reset on the flag is given below.
+
+.. table:: Effect of each reset on CREDIT_ERROR
+
+   ================ ================================================================
+   Reset            Effect
+   ================ ================================================================
+   ``rst_core_n``   Clears the flag together with the counters. Credit returns
+                    sampled at any edge up to the fourth clk_core edge after
+                    ``rst_core_n`` rises set nothing. The first read that the slave
+                    answers with OKAY after the reset returns 0, unless a credit
+                    error has occurred since.
+   ``rst_fabric_n`` No effect on the flag, which goes on being set by credit errors
+                    while the reset lasts. The first read after the reset returns
+                    the flag as it stands. A CLEAR write in flight takes effect, and
+                    one taken at an edge after the reset pin falls may or may not
+                    (section 10).
+   ================ ================================================================
