@@ -183,3 +183,40 @@ its hand-off check. The cases found and their cover are listed below.
                   edge 4 that is taken, had never failed, because  late) and passes only when each check is the
                   other checks stopped every broken copy first.    first error of its run.
    ==== ========= ================================================ ============================================= ==============================================
+
+The plan of release 1.2, spare cells in ``fred`` and a metal-only change as
+the level ``fred_metal``, was worked through before the scripts were
+written. The cases found and their cover are listed below.
+
+.. table:: Findings of release 1.2 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   S1   rejected  Spares change the frozen design's layout from    None. The RTL stays frozen and make rebuilds  Retention check of ``fred_eco`` against the
+                  placement on, so ``fred_eco``'s retention is     every level from committed scripts, as in     ``fred`` layout with spares (``make
+                  measured against a base made after the           release 1.1. Spares belong in the base of a   retention-check``)
+                  throttle was asked for. Proposed: add the        product, and the ECO's retention is measured
+                  spares inside the ECO level instead.             against the base it is built on.
+   S2   major     160 spare flops with D tied low give 160 D pins  Each spare flop takes the scan enable on D as The flow's unconstrained-endpoint check in CI
+                  without a clocked arrival, and the flow's check, on SE: timed from its port in mode scan, held (``make ci-flow``), the sign-off's timing
+                  which fails on an unconstrained endpoint, stops  at 0 by the case analysis of mode func, so    and equivalence checks of both modes on the
+                  CI at the first landing with spares.             the flop loads 0 and never toggles. The check layouts with spares, ``make spare-check-fault``
+                                                                   is not narrowed. Cost: no cell, 168 loads on  (a D tied low fails)
+                                                                   the scan enable tree (specification, section
+                                                                   11.1).
+   S3   minor     A regular grid leaves the north band and the     A row of groups low in the north band over    Floorplan check on the placed and routed
+                  channel middles uncovered: the staging row with  every channel and a group at every channel    layouts (farthest cell 20.6 um placed),
+                  its halos is 36 um tall, so egress registers at  mouth; the grid runs south of the row only.   ``make spare-check-fault`` (fails on groups
+                  the north edge lie 36 to 43 um from a group.                                                   moved out of reach)
+   S4   minor     The nearest spare flop to the bit-17 read path   The mapping script takes the flag flop only   Equivalence of ``fred_metal`` with the
+                  lies beside the bridge on clk_fabric, and would  from ungated clk_core leaves and the clear     patched RTL, the crossings check of
+                  miss half the core's single-cycle events. A      term from the core reset's synchronized flop, ``fred_metal``, the bench's fabric-reset-alone
+                  reset taken from the fabric synchronizer lets    and asserts both (``eco/metal_edit.tcl``).    test of the flag
+                  the fabric reset alone clear the flag.
+   S5   minor     Software cannot tell whether STATUS bit 17       The datasheet defines the bit only for parts  The bench's test of bit 17 on ``fred_eco``
+                  exists: on ``fred_eco`` a credit error leaves it built from ``fred_metal``, told apart by the  (reads 0 after a credit error) and on
+                  at 0, which reads as no error on ``fred_metal``, chip's revision, and names CREDIT_ERRORS_d    ``fred_metal``
+                  and ID is the same on every level.               as the portable way (interface datasheet,
+                                                                   section 14).
+   ==== ========= ================================================ ============================================= ==============================================

@@ -7,18 +7,16 @@ Sherman-FRED integration notes
 
 Sherman-FRED is delivered as one flat hard block in ASAP7, with twenty
 fakeregfile_128x64 macros and a supply grid of its own. ``fred`` is the
-frozen design, and ``fred_eco`` adds the release throttle as an ECO on the
-routed ``fred`` database. Both levels have the cell name ``fred`` and the
-same outline, pins and macro placement, so a chip floorplan serves both.
-Run ``signoff-110`` built both levels of release 1.1 from a clean checkout
-of commit 36821a4 with ``make signoff`` and signed off each, ``fred`` with 28
-checks passed and ``fred_eco`` with 29. Every measured figure in these notes
-comes from that run unless it names another. Release 1.1 rebuilt both
-layouts. The scan chains are stitched again along the clock tree once the
-tree is built (section 6), the tree builder is held to a skew of 20 ps
-instead of 30 ps, and the ECO hangs its new flip-flops only on leaves with
-slew to spare (section 7). The outline, pins, pin order and macro placement
-did not change.
+frozen design, ``fred_eco`` adds the release throttle as an ECO on the
+routed ``fred`` database, and ``fred_metal`` adds the credit error flag in
+metal only on the spare cells of the routed ``fred_eco`` database. All three
+levels have the cell name ``fred`` and the same outline, pins and macro
+placement, so a chip floorplan serves each. Run ``signoff-120`` built the
+three levels of release 1.2 from a clean checkout with ``make signoff`` and
+signed off each. Every measured figure in these notes comes from that run
+unless it names another. Release 1.2 added 84 groups of spare cells to
+``fred`` (section 8) and rebuilt ``fred`` and ``fred_eco`` on them. The
+outline, pins, pin order and macro placement did not change.
 
 The make targets of each level are listed below. The hand-off target copies
 or writes every view into ``build/handoff/LEVEL/``, checks the views against
@@ -32,6 +30,8 @@ the database and writes a manifest of their sizes and SHA-256 sums.
    fred       ``final``, ``gds``       ``build/flow/final/``    ``handoff-fred``
    fred_eco   ``eco-final``,           ``build/eco/final/``     ``handoff-fred_eco``
               ``eco-gds``
+   fred_metal ``metal-final``,         ``build/metal/final/``   ``handoff-fred_metal``
+              ``metal-gds``
    ========== ======================== ======================== =========================
 
 The hand-off folder of a level holds the views below, all named after the cell.
@@ -516,8 +516,8 @@ group are listed below.
    Member             Cell                  Connection
    ================== ===================== =========================================
    ``flop0, flop1``   SDFHx1_ASAP7_75t_L    CLK on the clock tree, SE on ``scan_en``,
-                                            SI and QN in a scan chain, D from the
-                                            keeper of the same number
+                                            SI and QN in a scan chain, D on
+                                            ``scan_en``
    ``nand0, nand1``   NAND2x1_ASAP7_75t_L   inputs tied, output open
    ``nor0, nor1``     NOR2x1_ASAP7_75t_L    inputs tied, output open
    ``inv0, inv1``     INVx1_ASAP7_75t_L     input tied, output open
@@ -527,25 +527,23 @@ group are listed below.
    ``buf``            BUFx2_ASAP7_75t_L     input tied, output open
    ``tielo, tiehi``   TIELOx1_ASAP7_75t_L,  drive the tied inputs of the group
                       TIEHIx1_ASAP7_75t_L
-   ``keep0, keep1``   INVx1_ASAP7_75t_L     keeper, no spare: input from QN and
-                                            output to D of the flip-flop of the
-                                            same number
    ================== ===================== =========================================
 
-The first 14 members are the spares. A tied input is driven by the group's
-tie cell, and an open output has no net or a net without load. The keeper
-holds the value of its flip-flop in mode func, so the D pin of every spare
-flip-flop is a timed endpoint. All 16 cells of a group are dont_touch.
+A tied input is driven by the group's tie cell, and an open output has no
+net or a net without load. The scan enable on D is timed from its port in
+mode scan and held at 0 by the constraints of mode func, so an unused spare
+flip-flop loads 0 and keeps it. All 14 cells of a group are dont_touch.
 
 The layout must hold at least 60 groups, and no standard cell may lie more
 than 25 um from a group. The distance is taken from the centre of the cell
-to the nearest point of the box around the group's 16 cells, in x plus y.
+to the nearest point of the box around the group's 14 cells, in x plus y.
 The floorplan check holds the placed and the routed layout to these rules.
 
 The metal change of level ``fred_metal`` writes the list of the spares it
 uses, one instance a line. The floorplan check reads that list from
 ``CHECK_SPARES_USED`` and exempts the spares on it from the rules on tied
-inputs, open outputs and keepers. Without the list no spare may be used.
+inputs, open outputs and the flops' connections. Without the list no spare
+may be used.
 
 The map below is generated by ``make spare-map`` from the final layout of
 ``fred`` and must not be edited. Given the list as ``SPARE_MAP_USED``, the
@@ -554,3 +552,39 @@ map adds a column of the used spares of each group.
 .. spare-map begin
 
 .. spare-map end
+
+9 fred_metal
+============
+
+``fred_metal`` adds STATUS bit 17 CREDIT_ERROR (interface datasheet, section
+14), made in metal only on the spare cells of the routed ``fred_eco``
+database. No cell was added, removed, moved or resized, and fill and taps are
+those of ``fred_eco``. The base layers, pins, pin order, outline and clock
+tree are held by the sign-off's frozen check against the final ``fred_eco``
+DEF, and the masks of M8, M9 and the vias above M7 are held shape for
+shape. The change used one spare flop and seven spare gates
+(``build/metal/layout/1_metal_edit.spares``) and routed again only the nets
+whose pins changed, on M2 to M5. Software tells ``fred_metal`` apart from
+``fred_eco`` only by the chip's own revision, because ID and the register map
+are otherwise the same. Portable software reads CREDIT_ERRORS_d.
+
+A chip takes the views of one level, all from that level's hand-off folder,
+as listed below. The abstract, pin order and supply grid are the same at all
+three levels, so the chip's floorplan and routing need no change between
+them, but the timing views, netlist, parasitics and GDS differ and are never
+mixed.
+
+.. table:: Views a chip takes for each level
+
+   ============ ======================== ===============================================
+   Level        Hand-off folder          Use
+   ============ ======================== ===============================================
+   fred         ``build/handoff/fred/``  the frozen design, without THROTTLE
+   fred_eco     ``build/handoff/fred_eco/``
+                                         base masks of a part with THROTTLE, and the base
+                                         layers of ``fred_metal``
+   fred_metal   ``build/handoff/fred_metal/``
+                                         a part with THROTTLE and CREDIT_ERROR, built from
+                                         the base masks of ``fred_eco`` and new masks of
+                                         M1 to M7 and the vias between them
+   ============ ======================== ===============================================

@@ -521,3 +521,151 @@ FF in both modes on extracted wires, with added cells and resized new cells
 only, and the repaired nets are routed again under the same rule. The
 figures are in ``runs/eco-first.rst``.
 
+
+11 Spare cells
+==============
+
+11.1 Group
+----------
+
+A production block carries spare cells, so that a fix found after the base
+masks are made costs only metal masks. The spares stand in groups, each
+placed as two abutted rows and legalized with the rest of the cells. The
+content of a group is listed below.
+
+.. table:: Cells of a spare group
+
+   ============ ====================== ===== ==========================================
+   Instances    Cell                   Area  Inputs
+   ============ ====================== ===== ==========================================
+   flop0, flop1 SDFHx1_ASAP7_75t_L     0.729 clock, scan input, scan enable on SE and D
+   nand0, nand1 NAND2x1_ASAP7_75t_L    0.175 tied low
+   nor0, nor1   NOR2x1_ASAP7_75t_L     0.175 tied high
+   inv0, inv1   INVx1_ASAP7_75t_L      0.087 tied low
+   aoi          AOI22x1_ASAP7_75t_L    0.146 tied low
+   oai          OAI22x1_ASAP7_75t_L    0.146 tied high
+   xor          XOR2x2_ASAP7_75t_L     0.160 tied low
+   buf          BUFx2_ASAP7_75t_L      0.073 tied low
+   tielo, tiehi TIELOx1, TIEHIx1       0.087 none
+   ============ ====================== ===== ==========================================
+
+Areas are in um2 for the pair where two are listed. The 14 spares take
+1.78 um2 a group. Inputs are tied so that the series stack of each gate is
+held off (low for NAND, AOI and the single-input cells, high for NOR and OAI),
+and every gate output is left open. Every spare is dont_touch. The
+flops take the flag in the finish stage, because the scan stitch, the tree
+builder and hold repair connect their clock, scan enable and scan input pins
+before then, and the tool refuses a connection to a dont_touch cell. The
+drive strengths are those the synthesis uses, not the weakest of the kit,
+which the flow bars for pin access.
+
+A spare flop is a scan flop of the design's own type and stands in a scan
+chain like every flop, so a flop taken into use keeps full scan and its chain
+keeps its length. A D pin tied to a constant has no clocked arrival and would
+be an unconstrained endpoint, which the flow's check refuses. Each spare flop
+therefore takes the scan enable on D as on SE. D is then timed from the
+``scan_en`` port in mode ``scan`` and held at 0 by the case analysis of mode
+``func``, exactly as every SE pin is, so the flop loads 0 and keeps it and
+never toggles in mode ``func``. The equivalence check of the sign-off sees a
+constant next state. The cost is no cell, 168 more loads on the scan enable's
+buffer tree, and the clock pin load of 168 flops. A first layout held each
+flop through a keeper inverter from QN to D instead, which was timed in both
+modes, but the sign-off's equivalence check could not decide the next state
+of a register that only keeps its own unknown value
+(``runs/spares-first.rst``).
+
+11.2 Placement
+--------------
+
+No standard cell may lie more than 25 um (Manhattan) from a group. A square
+grid of pitch p leaves the middle of each square p from its four sites, so the
+grid south of the staging row uses 22 um (10 columns of 21.9 um and 5 rows of
+18.3 um, 20.1 um at most), which keeps about 5 um for a group's own spread and
+its legalization. The staging row, 33.6 um tall with its halos, is taller
+than that pitch, so the cells in its channels and in the north band are
+reached from two rows of sites instead. One row is anchored low in the north
+band (2 um above the halo) over every channel, and one stands at every
+channel mouth, 0.5 um inside the halo of a pair channel or 2 um south of the
+row under the 2.5 um gaps between pairs, which are too narrow for a group.
+The middle of a pair channel then lies 17.1 um from both of its sites, plus
+at most 3 um across the channel. Extra groups stand beside the register
+unit, the bridge (on clk_fabric), and each release region. A last pass
+measures every globally placed cell and adds a group where a cell is still
+more than 21 um from a site. The script (``flow/spares.tcl``) finds the core,
+the macros, their channels and the units by query. The groups are listed
+below by role.
+
+.. table:: Spare groups by role
+
+   ========================= ====== ============================================
+   Role                      Groups Place
+   ========================= ====== ============================================
+   north band                15     over each channel and gap of the staging row
+   channel mouths            15     at the foot of each channel and gap
+   grid                      42     22 um grid south of the row, off the macros
+   register unit             2      4 um either side of its centre
+   bridge                    2      on clk_fabric, beside its clk_fabric flops
+   release regions           4      at the centre of each release unit
+   cover                     4      east of the four scoreboard macros
+   ========================= ====== ============================================
+
+The 84 groups are placed after global placement and before the scan stitch,
+so the outline and the utilization at floorplan (52%) are unchanged. The
+floorplan check counts the groups and measures the farthest cell on the
+placed and the routed layout. ``doc/integration.rst`` maps every group.
+
+Each spare flop is tied to its clock's root net before the tree is built, so
+the tree builder hangs it on the nearest ungated leaf of its domain, and
+using it changes neither the tree nor the chains. The flops of the groups
+beside the bridge are on clk_fabric and close their chain behind the lockup
+latch with the other clk_fabric flops.
+
+12 Metal-only change (fred_metal)
+=================================
+
+STATUS bit 17 CREDIT_ERROR (interface datasheet, section 14) is added in
+metal only, on the spares of the routed ``fred_eco`` layout, and signed off
+as the level ``fred_metal``. The RTL, reference model and bench changes are
+patches in ``eco/`` applied after those of the throttle, and the patched RTL
+is synthesized as the reference for equivalence.
+
+The flag is set from the four credit error events as they are registered
+ahead of their counters (``event_q`` of counter slots 24 to 27), and cleared by
+the counters' own clear term, which is high while the core reset or a CLEAR
+holds the counters. So the flag changes at the edge at which CREDIT_ERRORS_d
+counts and loses the same events to CLEAR. With the flops' inverted outputs
+the logic is as follows.
+
+.. table:: Gates of the flag
+
+   ============ ============================================= ===============================
+   Spare        Function                                      Inputs
+   ============ ============================================= ===============================
+   flop0        credit_error                                  D from the OAI22
+   nand0        error 0 or error 1                            QN of event_q 24, 25
+   nand1        error 2 or error 3                            QN of event_q 26, 27
+   nor0         no error                                      both NANDs
+   oai          ~((clear + ~flag)(clear + no error))          clear term, flop QN, nor0
+   inv          flag                                          flop QN
+   aoi, inv     read data 17 OR (STATUS select AND flag)      read data 17, select, flag
+   ============ ============================================= ===============================
+
+The read term is taken between the existing read data of
+bit 17 and the bridge's held read data register, from a group beside that
+register, because the read data arrives late and the flag early. The script
+(``eco/metal_edit.tcl``) finds the events, the clear term, the STATUS select
+(the net that meets every STATUS flag in one gate of the read multiplexer)
+and the read data by query, takes the nearest free spares of each type,
+asserts that the flop is on an ungated clk_core leaf and that the clear term
+comes from the core reset's synchronized flop and from no fabric reset, and
+writes the changed nets and the used spares. No cell is added, removed,
+moved or resized.
+
+Only the nets whose pins change are routed again, with every other wire held
+as a special wire and compared afterwards, so no clock net is routed again.
+The changed nets are routed on M2 to M5. M1 to M7 and the vias between them
+still change, because the nets that lose a pin (the scan enable copy that fed
+the flag flop's D among them) lose their old wires, some of which lay on M6
+and M7. M8, M9 and the vias above M7 keep every shape, and the sign-off holds
+them as frozen layers. The
+figures are in ``runs/metal-change.rst``.

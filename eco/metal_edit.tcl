@@ -303,6 +303,7 @@ set pair_low   [nearest_spare "nand\[01\]" $x $y]
 set pair_high  [nearest_spare "nand\[01\]" $x $y]
 set none_gate  [nearest_spare "nor\[01\]" $x $y]
 set next_gate  [nearest_spare oai $x $y]
+set flag_gate  [nearest_spare "inv\[01\]" $x $y]
 
 # The read-data term sits between the late read-data net and its register,
 # far from the flag, whose own arrival is early.
@@ -323,7 +324,7 @@ proc touch {net} {
   dict set ::changed [$net getName] $net
 }
 
-# Tie and keeper nets of a group are dont_touch, and so refuse a change of
+# Tie nets of a group are dont_touch, and so refuse a change of
 # their pins until the flag is taken off.
 proc reconnect {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -349,13 +350,12 @@ proc new_net {name} {
   odb::dbNet_create $::block $name
 }
 
-foreach inst [list $flag_flop $pair_low $pair_high $none_gate $next_gate $read_gate $read_inv] {
+foreach inst [list $flag_flop $pair_low $pair_high $none_gate $next_gate $flag_gate $read_gate $read_inv] {
   $inst setDoNotTouch 0
 }
 
-# The flop's keeper inverter, freed from D, gives the flag itself.
 set flag_n    [pin_net $flag_flop QN]
-set flag      [pin_net $flag_flop D]
+set flag      [new_net credit_flag]
 set errors_01 [new_net credit_flag_errors_01]
 set errors_23 [new_net credit_flag_errors_23]
 set no_error  [new_net credit_flag_none]
@@ -383,6 +383,8 @@ reconnect $next_gate B1 $clear
 reconnect $next_gate B2 $no_error
 reconnect $next_gate Y  $flag_next
 reconnect $flag_flop D  $flag_next
+reconnect $flag_gate A  $flag_n
+reconnect $flag_gate Y  $flag
 
 # read data 17 = old | (select & flag)
 lassign [centre $read_gate] gx gy
@@ -395,7 +397,7 @@ reconnect $read_inv   A  $read_low
 reconnect $read_inv   Y  $read_next
 reconnect $rdata_flop D  $read_next
 
-foreach inst [list $flag_flop $pair_low $pair_high $none_gate $next_gate $read_gate $read_inv] {
+foreach inst [list $flag_flop $pair_low $pair_high $none_gate $next_gate $flag_gate $read_gate $read_inv] {
   $inst setDoNotTouch 1
 }
 
@@ -420,7 +422,7 @@ close $file
 set report [open [stage_report metal_edit.rpt] w]
 puts $report [format "%-22s %s" "flag flop" "[$flag_flop getName] ([[pin_net $flag_flop CLK] getName])"]
 foreach {role inst} [list "error pairs" $pair_low "" $pair_high "no error" $none_gate \
-                          "flag next" $next_gate "read data" $read_gate "" $read_inv] {
+                          "flag next" $next_gate "flag" $flag_gate "read data" $read_gate "" $read_inv] {
   lassign [centre $inst] cx cy
   puts $report [format "%-22s %-22s %8.2f %8.2f" $role [$inst getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
 }

@@ -32,9 +32,13 @@ set report [stage_report metal_paths.rpt]
 close [open $report w]
 foreach scene [sta::scenes] {
   set scene_name [$scene name]
-  exec echo "scene $scene_name" >> $report
-  report_checks -scenes $scene_name -to [get_pins $endpoints] -path_delay min_max -format end \
-    -digits 1 >> $report
+  foreach pin $endpoints {
+    foreach check {max min} {
+      exec echo "scene $scene_name, [expr {$check eq "max" ? "setup" : "hold"}]" >> $report
+      report_checks -scenes $scene_name -to [get_pins $pin] -path_delay $check -format end \
+        -digits 1 >> $report
+    }
+  }
 }
 
 report_scene_slack metal_final_scenes.rpt

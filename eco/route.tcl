@@ -108,6 +108,15 @@ dict for {name net} $held {
 # Routing
 # ============================================================================
 
+# A metal-only change may keep to a band of layers, so that the masks above
+# stay as they are.
+set layer_options {}
+if {[info exists ::env(ECO_LAYERS)]} {
+  set_routing_layers -signal $::env(ECO_LAYERS)
+  lassign [split $::env(ECO_LAYERS) -] bottom_layer top_layer
+  set layer_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
+
 # Frozen nets whose wires cross a new cell show up as violations of the
 # first round. Their wires are taken out and routed again, in up to three
 # more rounds.
@@ -119,7 +128,8 @@ proc route_round {nets round} {
     }
   }
   global_route -end_incremental -congestion_report_file [stage_report eco_route_congestion_$round.rpt]
-  detailed_route -output_drc [stage_report eco_route_drc.rpt] -verbose 0
+  detailed_route {*}$::layer_options \
+    -output_drc [stage_report eco_route_drc.rpt] -verbose 0
 }
 
 proc violation_nets {} {
