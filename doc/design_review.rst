@@ -206,7 +206,7 @@ written. The cases found and their cover are listed below.
                                                                    the scan enable tree (specification, section
                                                                    11.1).
    S3   minor     A regular grid leaves the north band and the     A row of groups low in the north band over    Floorplan check on the placed and routed
-                  channel middles uncovered: the staging row with  every channel and a group at every channel    layouts (farthest cell 20.6 um placed),
+                  channel middles uncovered: the staging row with  every channel and a group at every channel    layouts (farthest cell 20.5 um),
                   its halos is 36 um tall, so egress registers at  mouth; the grid runs south of the row only.   ``make spare-check-fault`` (fails on groups
                   the north edge lie 36 to 43 um from a group.                                                   moved out of reach)
    S4   minor     The nearest spare flop to the bit-17 read path   The mapping script takes the flag flop only   Equivalence of ``fred_metal`` with the

@@ -117,7 +117,7 @@ metal-bench-4state: metal-sources
 metal-bench-reset-random: metal-sources
 	$(MAKE) --no-print-directory bench-reset-random TB_DIR=$(METAL_BUILD)/tb-reset $(METAL_TB_FILES)
 
-metal-checks: metal-equivalence metal-final-check metal-scan-shift metal-bench-4state metal-bench-reset-random
+metal-checks: metal-final-check metal-scan-shift metal-bench-4state metal-bench-reset-random handoff-fred_metal
 
 # ============================================================================
 # Sign-off

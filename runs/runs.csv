@@ -29,3 +29,9 @@ signoff-110 (fred),sign-off,63.9,0.0,12.3,0,0,16412,,signoff-110.rst
 signoff-110 (fred_eco),sign-off,62.4,0.0,11.1,0,0,16472,0,signoff-110.rst
 signoff-111 (fred),sign-off at ae9ba22,63.9,0.0,12.3,0,0,16412,,signoff-111.rst
 signoff-111 (fred_eco),sign-off at ae9ba22,62.4,0.0,11.1,0,0,16472,0,signoff-111.rst
+spares-first (fred),sign-off (keeper trial),31.4,0.0,12.4,0,0,16506,,spares-first.rst
+spares-first (fred_eco),sign-off (keeper trial),31.4,0.0,11.3,0,0,16566,0,spares-first.rst
+metal-change (fred_metal),metal change (flow timing),49.1,0.0,10.1,0,0,16608,0,metal-change.rst
+signoff-120 (fred),sign-off at 19395a7,69.3,0.0,10.1,0,0,16548,,signoff-120.rst
+signoff-120 (fred_eco),sign-off at 19395a7,57.3,0.0,10.1,0,0,16608,0,signoff-120.rst
+signoff-120 (fred_metal),sign-off at 19395a7,57.3,0.0,10.1,0,0,16608,0,signoff-120.rst
