@@ -35,3 +35,6 @@ metal-change (fred_metal),metal change (flow timing),49.1,0.0,10.1,0,0,16608,0,m
 signoff-120 (fred),sign-off at 19395a7,69.3,0.0,10.1,0,0,16548,,signoff-120.rst
 signoff-120 (fred_eco),sign-off at 19395a7,57.3,0.0,10.1,0,0,16608,0,signoff-120.rst
 signoff-120 (fred_metal),sign-off at 19395a7,57.3,0.0,10.1,0,0,16608,0,signoff-120.rst
+signoff-121 (fred),sign-off at 393ad7c,69.3,0.0,10.1,0,0,16548,,signoff-121.rst
+signoff-121 (fred_eco),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst
+signoff-121 (fred_metal),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst

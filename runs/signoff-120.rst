@@ -65,7 +65,9 @@ The release 1.1 power split (leakage 2.737 and 2.739 mW, clock tree 6.06
 and 6.10 mW) was read by ``signoff run ... --only power`` on layouts rebuilt
 from the release 1.1 scripts, which gave the same total power as run
 signoff-110 (53.395 and 53.619 mW). The spares cost 1,176 cells and
-149.4 um2 (1.4% of the cell area), under 0.01 mW of leakage, and about
+149.4 um2 (1.4% of the cell area, as the floorplan check counts them; the
+spares stage's own report gives 142.1 um2 because it counts only cells of
+type CORE and so leaves the tie pair of each group out), under 0.01 mW of leakage, and about
 0.18 mW of clock power for their 168 flops. The hold cells of ``fred`` rose
 from 3,481 to 3,533 (``make hold-report``). None of them sits on a spare
 flop's D pin, and 41 serve the scan inputs of spare flops. ``signoff run --record`` wrote ``runs/signoff.csv``.

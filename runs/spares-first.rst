@@ -70,3 +70,22 @@ groups' places, and no cause was established beyond that path.
 
 The farthest cell from a group was 20.6 um on the placed and 19.5 um on the
 routed layout.
+
+4 Fault case
+============
+
+``make spare-check-fault`` breaks a copy of the placed layout with the scan
+enable on D (``tests/cases/spare_faults.tcl``): the groups of the west quarter
+moved half the core east, a spare NAND's output given a working load, a spare
+input left open, a flop's D tied low and dont_touch taken off a spare. The
+check failed on each, as it must.
+
+.. code-block:: text
+
+   donttouch    spare_c08_buf is not dont_touch
+   outputs      spare_c08_nand0/Y of an unused spare drives _058412_/A
+   inputs       spare_c08_nor1/B is open
+   flops        spare_c08_flop0/D is not on scan_en
+   reach        12222 cells lie more than 25 um from a spare group, ... at 80.68 um
+   floorplan check (placed): 5 faults
+   floorplan check failed on the broken spare groups, as it must
