@@ -12,8 +12,9 @@ METAL_REPORTS := $(METAL_BUILD)/reports
 METAL_START   := $(ECO_LAYOUT)/7_eco_finish.odb
 METAL_SIGNOFF_DIR := build/signoff-metal
 
-# The change is routed on the lower layers alone, so that fewer masks change.
-METAL_LAYERS  := M2-M5
+# The change keeps the wires of the nets it changes and routes the new
+# connections on the lowest layers, so that fewer masks change.
+METAL_LAYERS  := M2-M3
 
 .PHONY: metal-edit metal-route metal-final metal-gds metal-equivalence metal-final-check \
         metal-scan-shift metal-bench-4state metal-bench-reset-random metal-checks
@@ -39,11 +40,11 @@ $(METAL_LAYOUT)/1_metal_edit.odb: $(METAL_BUILD)/stamps/edit.sha
 metal-route: $(METAL_LAYOUT)/2_metal_route.odb
 
 $(METAL_BUILD)/stamps/route.sha: $(METAL_LAYOUT)/1_metal_edit.odb FORCE
-	$(call input_hash,$(METAL_LAYOUT)/1_metal_edit.odb $(METAL_LAYOUT)/1_metal_edit.nets eco/route.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION) $(METAL_LAYERS))
+	$(call input_hash,$(METAL_LAYOUT)/1_metal_edit.odb $(METAL_LAYOUT)/1_metal_edit.nets eco/route.tcl eco/wire_keep.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION) $(METAL_LAYERS))
 
 $(METAL_LAYOUT)/2_metal_route.odb: $(METAL_BUILD)/stamps/route.sha
-	$(call run_layout,eco/route.tcl,$(METAL_LAYOUT)/1_metal_edit.odb,$@,$(METAL_LOGS)/2_metal_route.log,ECO_NETS=$(METAL_LAYOUT)/1_metal_edit.nets ECO_HOLD=all ECO_LAYERS=$(METAL_LAYERS) FLOW_REPORTS=$(METAL_REPORTS))
-	@cat $(METAL_REPORTS)/eco_route.rpt
+	$(call run_layout,eco/route.tcl,$(METAL_LAYOUT)/1_metal_edit.odb,$@,$(METAL_LOGS)/2_metal_route.log,ECO_NETS=$(METAL_LAYOUT)/1_metal_edit.nets ECO_HOLD=all ECO_KEEP=1 ECO_LAYERS=$(METAL_LAYERS) FLOW_REPORTS=$(METAL_REPORTS))
+	@cat $(METAL_REPORTS)/eco_keep.rpt $(METAL_REPORTS)/eco_route.rpt
 
 # ============================================================================
 # Views and GDS

@@ -74,7 +74,32 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "eco route: [dict size $changed] changed nets, [dict size $held] held nets"
+
+# ============================================================================
+# Changed nets that keep their wires
+# ============================================================================
+
+# A metal-only change keeps the wires of the nets it changes, so that only
+# the layers of the new wires change. A changed net is cut at the pins it
+# lost, and only its new pins are routed, to the kept wire.
+set keep [expr {[info exists ::env(ECO_KEEP)] && $::env(ECO_KEEP)}]
+set pending {}
+set routed $changed
+if {$keep} {
+  if {![info exists ::env(ECO_LAYERS)]} {
+    error "eco route: keeping wires needs ECO_LAYERS"
+  }
+  source eco/wire_keep.tcl
+  set keep_top [layer_number [lindex [split $::env(ECO_LAYERS) -] 1]]
+  set pending [keep_prepare $changed $keep_top [stage_report eco_keep.rpt]]
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL" && ![dict exists $pending $name]} {
+      dict set held $name $net
+      dict unset routed $name
+    }
+  }
+}
+puts "eco route: [dict size $changed] changed nets, [dict size $routed] to route, [dict size $held] held nets"
 
 # ============================================================================
 # Held nets as special wires
@@ -111,7 +136,14 @@ dict for {name net} $held {
 # A metal-only change may keep to a band of layers, so that the masks above
 # stay as they are.
 set layer_options {}
-if {[info exists ::env(ECO_LAYERS)]} {
+if {[info exists ::env(ECO_LAYERS)] && $keep} {
+  # A top routing layer would route the kept nets with upper wires anew, so
+  # the band is set on the routed nets alone.
+  # Kept wire above the band leaves the routed nets for the route, so the
+  # band holds for them all.
+  set_routing_layers -signal $::env(ECO_LAYERS)
+  set_net_routing -layers $::env(ECO_LAYERS) [dict keys $routed]
+} elseif {[info exists ::env(ECO_LAYERS)]} {
   set_routing_layers -signal $::env(ECO_LAYERS)
   lassign [split $::env(ECO_LAYERS) -] bottom_layer top_layer
   set layer_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
@@ -122,7 +154,11 @@ if {[info exists ::env(ECO_LAYERS)]} {
 # more rounds.
 proc route_round {nets round} {
   global_route -start_incremental
+  if {$round == 0 && $::keep} {
+    set ::lifted [keep_open $::pending $::keep_top]
+  }
   foreach net $nets {
+    if {[dict exists $::pending [$net getName]]} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -151,8 +187,11 @@ proc violation_nets {} {
 set rerouted {}
 set released {}
 set released_clocks {}
-route_round [dict values $changed] 0
-for {set round 1} {$round <= 3} {incr round} {
+route_round [dict values $routed] 0
+# With kept wires the route sees pins of the kept nets as freed and their
+# wires as special, so its violations are read only once these are back.
+set rounds [expr {$keep ? 0 : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   set again {}
   foreach name [violation_nets] {
     set net [$block findNet $name]
@@ -189,6 +228,44 @@ for {set round 1} {$round <= 3} {incr round} {
 # Held nets back
 # ============================================================================
 
+if {$keep} {
+  keep_close $lifted
+
+  detailed_route -check_only -output_drc [stage_report eco_route_drc.rpt] -verbose 0
+  dict for {name entry} $pending {
+    set final [wire_elements [[$block findNet $name] getWire]]
+    set missing [uncovered_boxes [lindex $entry 0] $final]
+    if {[llength $missing]} {
+      error "eco route: kept wire of $name lost [llength $missing] pieces, first [lindex $missing 0]"
+    }
+  }
+
+  # New wire of each routed net by layer
+  set report [open [stage_report eco_keep_wire.rpt] w]
+  puts $report [format "%-26s %8s  %s" net "new (um)" "by layer (um)"]
+  dict for {name net} $routed {
+    set final [element_lengths [wire_elements [$net getWire]]]
+    set kept {}
+    if {[dict exists $pending $name]} {
+      set kept [element_lengths [lindex [dict get $pending $name] 0]]
+    }
+    set total 0.0
+    set layers {}
+    foreach layer [lsort [dict keys $final]] {
+      set length [dict get $final $layer]
+      if {[dict exists $kept $layer]} {
+        set length [expr {$length - [dict get $kept $layer]}]
+      }
+      if {$length > 0.0005} {
+        lappend layers [format "%s %.2f" $layer $length]
+        set total [expr {$total + $length}]
+      }
+    }
+    puts $report [format "%-26s %8.2f  %s" $name $total [join $layers ", "]]
+  }
+  close $report
+}
+
 set changed_held 0
 dict for {name net} $held {
   $net clearSpecial
@@ -206,11 +283,15 @@ dict for {name net} $changed {
   }
 }
 
+# Cut branches end in dead ends by design, and are counted apart.
 set violations 0
+set dead_ends 0
 if {[file exists [stage_report eco_route_drc.rpt]]} {
   set drc [open [stage_report eco_route_drc.rpt]]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  set text [read $drc]
   close $drc
+  set dead_ends [regexp -all -line {^\s*violation type: DeadEnd} $text]
+  set violations [expr {[regexp -all -line {^\s*violation type} $text] - $dead_ends}]
 }
 
 set report [open [stage_report eco_route.rpt] w]
@@ -222,6 +303,9 @@ puts $report [format "%-34s %8d" "of them clock nets" [dict size $released_clock
 puts $report [format "%-34s %8d" "held nets changed" $changed_held]
 puts $report [format "%-34s %8d" "changed nets left unrouted" $unrouted]
 puts $report [format "%-34s %8d" "routing violations" $violations]
+if {$keep} {
+  puts $report [format "%-34s %8d" "dead ends of cut branches" $dead_ends]
+}
 close $report
 
 if {$changed_held || $unrouted} {

@@ -21,10 +21,10 @@ gds   = "build/metal/final/fred.gds"
 [frozen]
 start = "build/eco/final/fred.def"
 keep  = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-# The changed nets are routed on M2 to M5. M1 to M7 and the vias between
-# them change, because the nets that lose a pin also lose their old wires,
-# some of them on M6 and M7; the layers above keep every shape.
-layers = ["M8", "M9", "V7", "V8"]
+# The changed nets keep their wires and are cut only at the pins they left.
+# The new connections lie on M2 and M3, with their pin vias, so M1 to M3,
+# V1 and V2 change and every layer above keeps every shape.
+layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # ----------------------------------------------------------------------------
 # Modes
