@@ -419,6 +419,13 @@ set file [open $output.spares w]
 puts $file [join [lsort [dict keys $used]] "\n"]
 close $file
 
+# Register pairing for the equivalence job: cell, RTL register, output pin
+# and polarity. The flag flop stores the flag itself on D and gives it on QN
+# alone, so its output is the inverted register.
+set file [open $output.pairs w]
+puts $file "[$flag_flop getName] u_regs.credit_error_q QN inverted"
+close $file
+
 set report [open [stage_report metal_edit.rpt] w]
 puts $report [format "%-22s %s" "flag flop" "[$flag_flop getName] ([[pin_net $flag_flop CLK] getName])"]
 foreach {role inst} [list "error pairs" $pair_low "" $pair_high "no error" $none_gate \
