@@ -21,6 +21,8 @@ SYNTHESIS_LIMIT   := 900
 LAYOUT_LIMIT      := 1800
 EQUIVALENCE_LIMIT := 1200
 
+EQUIVALENCE_THREADS := 4
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -57,15 +59,31 @@ endef
 # Equivalence
 # ============================================================================
 
-# $(call run_equivalence,work,reference,netlist,stages,log): the job runs in
+# $(call run_equivalence,work,reference,netlist,stages,log,pairs): the job runs in
 # the real folder behind the build link, with its inputs one folder below.
+# The pairs file is optional.
 define run_equivalence
 	@test -n "$(EQUIVALENCE_VERSION)" || { echo "equivalence tool $(EQUIVALENCE) not found"; exit 1; }
-	tclsh $(EQUIVALENCE_FILES) $(1) $(2) $(3) $(4) $(REFERENCE_LIBS)
+	tclsh $(EQUIVALENCE_FILES) -threads $(EQUIVALENCE_THREADS) $(if $(6),-pairs $(6)) $(1) $(2) $(3) $(4) $(REFERENCE_LIBS)
 	cd $$(realpath $(1)) && timeout $(EQUIVALENCE_LIMIT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -3 run.log | cut -c1-400; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 	cp $(1)/run.log $(5)
+endef
+
+# $(call run_refutation,work,reference,netlist,stages,log,pairs): the same job
+# on a wrong pairing, which passes only where eqcheck finds a difference
+# (exit 1) at one of the outputs that the pairs add
+define run_refutation
+	@test -n "$(EQUIVALENCE_VERSION)" || { echo "equivalence tool $(EQUIVALENCE) not found"; exit 1; }
+	tclsh $(EQUIVALENCE_FILES) -threads $(EQUIVALENCE_THREADS) -pairs $(6) $(1) $(2) $(3) $(4) $(REFERENCE_LIBS)
+	cd $$(realpath $(1)) && timeout $(EQUIVALENCE_LIMIT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -m 1 "Found difference for PO" run.log | cut -c1-400; tail -1 run.log | cut -c1-400; \
+	  if [ $$status -ne 1 ]; then echo "equivalence: exit $$status on a wrong pairing, not refuted"; exit 1; fi; \
+	  grep -q "Found difference for PO: paired_" run.log \
+	    || { echo "equivalence: the difference is not at a paired register"; exit 1; }
+	cp $(1)/run.log $(5)
+	@echo "equivalence: the wrong pairing was refuted, as it must be"
 endef
 
 # $(call run_mutant_equivalence,work,limit,libs): one mutant proof on the
