@@ -78,15 +78,35 @@ $(METAL_FINAL)/$(TOP).gds: $(METAL_BUILD)/stamps/gds.sha
 # Equivalence with the patched RTL
 # ============================================================================
 
+# The flag's register lies in a spare flop under the spare's own name, so the
+# job takes the edit's list of register pairs.
+METAL_PAIRS := $(METAL_LAYOUT)/1_metal_edit.pairs
+
+.PHONY: metal-equivalence-fault
+
 metal-equivalence: $(METAL_BUILD)/stamps/equivalence.ok
 
-$(METAL_BUILD)/stamps/equivalence.sha: $(METAL_SYNTH)/ref.v $(METAL_SYNTH)/$(TOP).v $(METAL_FINAL)/$(TOP).v FORCE
-	$(call input_hash,$(METAL_SYNTH)/ref.v $(METAL_FINAL)/$(TOP).v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
+$(METAL_PAIRS): $(METAL_LAYOUT)/1_metal_edit.odb
+	@test -f $@
+
+$(METAL_BUILD)/stamps/equivalence.sha: $(METAL_SYNTH)/ref.v $(METAL_SYNTH)/$(TOP).v $(METAL_FINAL)/$(TOP).v $(METAL_PAIRS) FORCE
+	$(call input_hash,$(METAL_SYNTH)/ref.v $(METAL_FINAL)/$(TOP).v $(METAL_PAIRS) $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 
 $(METAL_BUILD)/stamps/equivalence.ok: $(METAL_BUILD)/stamps/equivalence.sha
 	rm -f $@
-	$(call run_equivalence,$(METAL_BUILD)/equivalence,$(METAL_SYNTH)/ref.v,$(METAL_FINAL)/$(TOP).v,$(METAL_SYNTH)/stages,$(METAL_LOGS)/equivalence.log)
+	$(call run_equivalence,$(METAL_BUILD)/equivalence,$(METAL_SYNTH)/ref.v,$(METAL_FINAL)/$(TOP).v,$(METAL_SYNTH)/stages,$(METAL_LOGS)/equivalence.log,$(METAL_PAIRS))
 	cp $< $@
+
+# The same job with the flag flop named for another status flag, which the
+# job must refute
+METAL_FAULT_REGISTER := u_regs.ticket_empty_q
+
+metal-equivalence-fault: $(METAL_BUILD)/stamps/equivalence.sha
+	@mkdir -p $(METAL_BUILD)/fault
+	awk -v register=$(METAL_FAULT_REGISTER) '{ $$2 = register; print }' $(METAL_PAIRS) > $(METAL_BUILD)/fault/wrong.pairs
+	@if cmp -s $(METAL_PAIRS) $(METAL_BUILD)/fault/wrong.pairs; then \
+	  echo "the pairs already name $(METAL_FAULT_REGISTER)"; exit 1; fi
+	$(call run_refutation,$(METAL_BUILD)/equivalence-fault,$(METAL_SYNTH)/ref.v,$(METAL_FINAL)/$(TOP).v,$(METAL_SYNTH)/stages,$(METAL_LOGS)/equivalence_fault.log,$(METAL_BUILD)/fault/wrong.pairs)
 
 # ============================================================================
 # The project's own checks on the metal layout
@@ -125,11 +145,9 @@ metal-checks: metal-final-check metal-scan-shift metal-bench-4state metal-bench-
 
 .PHONY: signoff-fred_metal
 
-# The sign-off's own equiv and rtl checks prove the level. The project's
-# equivalence job (metal-equivalence) cannot pair the spare flop that holds
-# the flag with its register in the RTL and ends with no answer, so it stands
-# outside this list.
-METAL_SIGNOFF_CHECKS += metal-final-check metal-scan-shift metal-bench-4state \
+# The project's own checks of the level follow the sign-off's, the
+# equivalence job with the edit's register pairs among them.
+METAL_SIGNOFF_CHECKS += metal-equivalence metal-final-check metal-scan-shift metal-bench-4state \
                         metal-bench-reset-random handoff-fred_metal
 
 signoff-fred_metal: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).def $(METAL_SYNTH)/$(TOP).v metal-sources
