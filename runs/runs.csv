@@ -38,3 +38,4 @@ signoff-120 (fred_metal),sign-off at 19395a7,57.3,0.0,10.1,0,0,16608,0,signoff-1
 signoff-121 (fred),sign-off at 393ad7c,69.3,0.0,10.1,0,0,16548,,signoff-121.rst
 signoff-121 (fred_eco),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst
 signoff-121 (fred_metal),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst
+metal-equivalence (fred_metal),equivalence of the metal netlist (no timing),,,,,,,,metal-equivalence.rst
