@@ -195,9 +195,9 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.sha
 # to which other makefiles may add. Both levels start from the routed fred
 # layout and run side by side; every check runs, and any failure fails the
 # target.
-SIGNOFF_CHECKS     += final-check scan-shift bench-4state handoff-fred
+SIGNOFF_CHECKS     += final-check scan-shift bench-4state handoff-fred hold-report
 ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4state eco-bench-reset-random retention-check \
-                      handoff-fred_eco
+                      handoff-fred_eco eco-hold-report
 
 .PHONY: signoff-fred signoff-fred_eco
 

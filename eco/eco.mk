@@ -240,6 +240,16 @@ loop-slack: $(ECO_FINAL)/$(TOP).def $(FINAL_DIR)/$(TOP).def
 	@paste $(ECO_REPORTS)/loop_slack_fred.rpt $(ECO_REPORTS)/loop_slack_fred_eco.rpt | cut -c1-60
 
 # ============================================================================
+# Hold cells of the ECO layout
+# ============================================================================
+
+.PHONY: eco-hold-report
+
+eco-hold-report: $(ECO_LAYOUT)/7_eco_finish.odb
+	$(call run_layout,flow/hold_report.tcl,$<,,$(ECO_LOGS)/hold_report.log,HOLD_REPORT=$(ECO_REPORTS)/hold_cells.rpt)
+	@cat $(ECO_REPORTS)/hold_cells.rpt
+
+# ============================================================================
 # Broken copies for the fabric reset checks
 # ============================================================================
 

@@ -16,7 +16,7 @@ METAL_SIGNOFF_DIR := build/signoff-metal
 METAL_LAYERS  := M2-M5
 
 .PHONY: metal-edit metal-route metal-final metal-gds metal-equivalence metal-final-check \
-        metal-scan-shift metal-bench-4state metal-bench-reset-random metal-checks
+        metal-scan-shift metal-bench-4state metal-bench-reset-random metal-hold-report metal-checks
 
 # ============================================================================
 # Netlist edit
@@ -117,6 +117,10 @@ metal-bench-4state: metal-sources
 metal-bench-reset-random: metal-sources
 	$(MAKE) --no-print-directory bench-reset-random TB_DIR=$(METAL_BUILD)/tb-reset $(METAL_TB_FILES)
 
+metal-hold-report: $(METAL_LAYOUT)/3_metal_finish.odb
+	$(call run_layout,flow/hold_report.tcl,$<,,$(METAL_LOGS)/hold_report.log,HOLD_REPORT=$(METAL_REPORTS)/hold_cells.rpt)
+	@cat $(METAL_REPORTS)/hold_cells.rpt
+
 metal-checks: metal-final-check metal-scan-shift metal-bench-4state metal-bench-reset-random handoff-fred_metal
 
 # ============================================================================
@@ -130,7 +134,7 @@ metal-checks: metal-final-check metal-scan-shift metal-bench-4state metal-bench-
 # the flag with its register in the RTL and ends with no answer, so it stands
 # outside this list.
 METAL_SIGNOFF_CHECKS += metal-final-check metal-scan-shift metal-bench-4state \
-                        metal-bench-reset-random handoff-fred_metal
+                        metal-bench-reset-random handoff-fred_metal metal-hold-report
 
 signoff-fred_metal: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).def $(METAL_SYNTH)/$(TOP).v metal-sources
 	@mkdir -p $(METAL_LOGS)
