@@ -11,14 +11,20 @@ frozen design, ``fred_eco`` adds the release throttle as an ECO on the
 routed ``fred`` database, and ``fred_metal`` adds the credit error flag in
 metal only on the spare cells of the routed ``fred_eco`` database. All three
 levels have the cell name ``fred`` and the same outline, pins and macro
-placement, so a chip floorplan serves each. Run ``signoff-120`` built the
-three levels of release 1.2 from a clean checkout with ``make signoff`` and
-signed off each. Sections 8 and 9 give the figures of that run. Sections 1
-to 7 were written for release 1.1, and their figures are those of run
-``signoff-110`` unless they name run ``signoff-120``. The figures of all three
-levels in release 1.2 are in ``runs/signoff-120.rst``. Release 1.2 added 84 groups of spare cells to
-``fred`` (section 8) and rebuilt ``fred`` and ``fred_eco`` on them. The
-outline, pins, pin order and macro placement did not change.
+placement, so a chip floorplan serves each. Release 1.2 added groups of spare
+cells to ``fred`` (section 8) and rebuilt ``fred`` and ``fred_eco`` on them,
+with the outline, pins, pin order and macro placement of release 1.1.
+
+Every figure in these notes comes from one run of ``make signoff`` from a
+clean checkout, which builds the three levels and signs off each. The tables
+that hold these figures are generated from the reports of that run by
+``make integration-tables RUN=name RUN_COMMIT=hash``, name the run and its
+commit in their titles, and must not be edited. Each release generates them
+again from its own run. The verdicts of the run are listed below.
+
+.. integration-table begin verdicts
+
+.. integration-table end verdicts
 
 The make targets of each level are listed below. The hand-off target copies
 or writes every view into ``build/handoff/LEVEL/``, checks the views against
@@ -61,59 +67,56 @@ The timing views model mode func only, with ``scan_en`` held at 0. They carry
 no driving cell on their inputs, so the chip's own drivers count in full. The
 macro has a typical view only, which serves every corner, so arcs through the
 macros are estimates at SS and FF. The Liberty library names carry the level
-(``fred_ss``, ``fred_eco_ss``), while the cell is ``fred`` in both.
+(``fred_ss``, ``fred_eco_ss``, ``fred_metal_ss``), while the cell is ``fred``
+in each.
 
 The two SDC files stand alone and source nothing. Their port budgets are
 referenced to the clock pin of the register nearest the mean clock arrival,
 so they time the block with its own netlist and SPEF, not a top level that
-sees only the Liberty view. For clk_core that register is
-``g_dest[0].u_release.g_queue[3].g_entry[2].record[106]`` in ``fred`` and
-``g_dest[2].u_release.g_queue[2].g_entry[1].record[9]`` in ``fred_eco``, and
-for clk_fabric it is ``u_bridge.rdata[19]`` in both. Read back, each file
-gave the same constrained ports and slacks as when it was written from the
-project constraints. Mode func leaves the 33 scan ports (``scan_en``,
-``scan_in``, ``scan_out``) unconstrained and constrains the other 1172 signal
-ports, while mode scan constrains all 1205.
+sees only the Liberty view. Each level picks the reference register of each
+clock from its own layout, and the files name it with ``-reference_pin``.
+The hand-off target reads each file back and requires the same constrained
+ports and slacks as when it was written from the project constraints. Mode
+func leaves the 33 scan ports (``scan_en``, ``scan_in``, ``scan_out``)
+unconstrained and constrains the other 1172 signal ports, while mode scan
+constrains all 1205.
 
-In run ``signoff-110`` both hand-off targets built every view, and the check
-of each level reported 0 faults, with the abstract as large as the die and
-1207 pins (1205 signal, 2 supply). The check compares only the delay arcs
-across corners (clock to output and the tree delays), which must keep their
-order, and all 2292 such tables of the FF view were shorter than at the
-slower corners. Setup and hold arcs are not compared across corners, because
-a port path through a weak delay cell gives a correct hold arc that is longer
-at FF than at SS for a slow input transition (run handoff-hold-arcs).
-Instead each timing view is timed at its own corner as the one cell of a
-small top, with the stand-alone constraints of mode func and the port
-budgets of section 4. The top must give the flat sign-off's setup and hold
-slack within 2 ps for one input and one output of each interface and for the
-quad ingress inputs ``qin0_data[94]`` and ``qin3_data[35]``. All 20 slacks
-passed at every corner, and the largest difference was 0.55 ps in ``fred``
-and 0.61 ps in ``fred_eco``.
+The hand-off check compares the abstract with the die and counts its pins and
+obstructions. Across corners it compares only the delay arcs (clock to output
+and the tree delays), which must keep their order, so no such table of the FF
+view may be longer than at the slower corners. Setup and hold arcs are not
+compared across corners, because a port path through a weak delay cell gives
+a correct hold arc that is longer at FF than at SS for a slow input
+transition (run handoff-hold-arcs). Instead each timing view is timed at its
+own corner as the one cell of a small top, with the stand-alone constraints
+of mode func and the port budgets of section 4. The top must give the flat
+sign-off's setup and hold slack within 2 ps for one input and one output of
+each interface and for the quad ingress inputs ``qin0_data[94]`` and
+``qin3_data[35]``. The figures of the check are listed below.
+
+.. integration-table begin handoff
+
+.. integration-table end handoff
 
 The pin order table (fred pin order) lists every edge pin with its edge,
 position, layer and direction. It is generated by ``make pin-order`` from the
-final DEF of ``fred`` and must not be edited. The table holds for ``fred_eco``
-too, because the ECO's placement retention check (``make retention-check``)
-compares the final DEF of each level and found the outline (die area and 3034
-rows), all 1207 pins, the pin order on every edge and all 20 macros unchanged.
+final DEF of ``fred`` and must not be edited. The table holds for the other
+two levels as well. The ECO's placement retention check (``make
+retention-check``) compares the final DEF of ``fred_eco`` with that of
+``fred`` and must find the outline, every pin, the pin order on every edge
+and every macro unchanged (section 7), and the sign-off of ``fred_metal``
+holds its pins, pin order and outline to ``fred_eco`` (section 9).
 
 2 Placement in the chip
 =======================
 
-The sizes below come from the hand-off check and the floorplan report of
-``fred`` in run ``signoff-110``, and hold for ``fred_eco`` as well.
+The outline and areas of the three levels are listed below. The core lies
+2.16 um inside every die edge, and the 20 macros of 8.36 x 33.6 um each lie
+inside the core.
 
-.. table:: Outline
+.. integration-table begin outline
 
-   ============================ ==========================================
-   Figure                       Value
-   ============================ ==========================================
-   Die (LEF SIZE)               223.182 x 141.210 um (31,515.5 um2)
-   Core                         218.862 x 136.890 um, 2.16 um in from
-                                every die edge
-   Macros                       20, each 8.36 x 33.6 um, inside the core
-   ============================ ==========================================
+.. integration-table end outline
 
 The block was built and signed off at R0, with north up. Each interface
 sits on the edge that faces its neighbour in the data flow, as listed below,
@@ -142,19 +145,23 @@ pin layers on edges that suit them, but reverse the pin order along an edge
 and move the feed points of section 3 with the block. A rotation by 90
 degrees would put the M5 pins on vertical edges. Only R0 was checked.
 
-Signals route on M2 to M7, and M1 is used only inside the cells. The sign-off
-of each level found no net above M7 and no signal wire on M1. M8 and M9 carry
-only the supply grid. The abstract obstructs every layer from M1 to M9 over
-the block, so no chip wire may cross it. No halo around the block was
+Signals route on M2 to M7, and M1 is used only inside the cells. M8 and M9
+carry only the supply grid. The abstract obstructs every layer from M1 to M9
+over the block, so no chip wire may cross it. No halo around the block was
 derived, and spacing to neighbouring shapes across the die edge is left to
 the chip's own DRC.
 
-The DRC of the sign-off ran the deck on 69 of the die's 345 windows and did
-not judge the markers in 15 rules that the kit's stock cells break as well,
-79,037 in ``fred`` and 79,131 in ``fred_eco``. The kit has no LVS deck, so
-the metal of the GDS was traced to the cells' pins instead. Both checks took
-the macros as black boxes given by their LEF pins, so the chip's GDS merge
-must add the macros' layout and the chip's DRC and LVS must cover them.
+The DRC of the sign-off runs the deck on a sample of the die's windows and
+does not judge the markers in the rules that the kit's stock cells break as
+well. The kit has no LVS deck, so the metal of the GDS is traced to the
+cells' pins instead. Both checks take the macros as black boxes given by
+their LEF pins, so the chip's GDS merge must add the macros' layout and the
+chip's DRC and LVS must cover them. The routing, DRC and LVS figures of each
+level are listed below.
+
+.. integration-table begin layout
+
+.. integration-table end layout
 
 3 Supply
 ========
@@ -180,10 +187,11 @@ between the VDD and the VSS strap of a pair, and the pitch is that of a rail.
 In the final DEF of ``fred`` the M9 straps are centred at x = 7.56 + 5.4n um
 for VSS and x = 10.16 + 5.4n um for VDD (n = 0 to 39), from y = 2.151 to
 139.059 um, and the M8 straps at the same offsets in y. The LEF gives VDD
-(USE POWER) and VSS (USE GROUND) as 40 rectangles each on M9, one on every
-strap of the rail over its whole length, and none on M8.
+(USE POWER) and VSS (USE GROUND) as one rectangle on every M9 strap of the
+rail over its whole length, and none on M8, as the hand-off check of
+section 1 counts them.
 
-The sign-off fed the grid from a staggered array of 16 um bumps in four rows
+The sign-off feeds the grid from a staggered array of 16 um bumps in four rows
 34 um apart, centred at y = 17, 51, 85 and 119 um. In each row a rail gets a
 bump on every eighth M9 strap of its own (43.2 um apart), and rows 2 and 4
 are shifted by four straps (21.6 um) against rows 1 and 3. Each bump feeds
@@ -202,56 +210,55 @@ feed points per rail. The strap positions are listed below, with k = 0 to 4.
    ===== ================== ======================= =======================
 
 The static IR drop inside the block must stay within 2% of the supply on
-each rail. Both levels gave 0.86% (5.99 mV) on VDD and 0.89% (6.26 mV) on
-VSS, with ideal supplies at the 60 points of each rail and each macro at the
-specification's 1.5 mW, so the figures are estimates. The power that the
-same analysis estimated is given in section 7.
+each rail. The sign-off computes it with ideal supplies at the 60 points of
+each rail and each macro at the specification's 1.5 mW, so the figures below
+are estimates.
+
+.. integration-table begin ir
+
+.. integration-table end ir
 
 This drop is the block's own, from the feed points inward. The drop of the
 package, bumps and chip grid up to the feed points comes on top of it and
 must be budgeted by the chip. A chip that feeds the M9 pins at other points
 than these must repeat the block's IR analysis with its own points.
 
+The power that the same analysis estimated is listed below. It rests on the
+same macro power, so it is an estimate too.
+
+.. integration-table begin power
+
+.. integration-table end power
+
 4 Clocks
 ========
 
 The block has two clocks, each entering on the east edge. They are listed
-below with the uncertainty that the constraints hold inside the block and the
-pin capacitance of the SS view.
+below with the uncertainty that the constraints hold inside the block. The
+capacitance of each clock pin is given in the timing views of the level.
 
 .. table:: Clocks
 
-   ============ ========= ======== ======== ============= ======== ==========
-   Clock        Period    Scan     Setup    Setup         Hold     Pin (SS)
+   ============ ========= ======== ======== ============= ========
+   Clock        Period    Scan     Setup    Setup         Hold
                 (func)    period   (func)   (scan)
-   ============ ========= ======== ======== ============= ======== ==========
-   clk_core     889 ps    10 ns    26.7 ps  300 ps        8 ps     3.01 fF
-   clk_fabric   1667 ps   10 ns    50 ps    300 ps        8 ps     0.74 fF
-   ============ ========= ======== ======== ============= ======== ==========
+   ============ ========= ======== ======== ============= ========
+   clk_core     889 ps    10 ns    26.7 ps  300 ps        8 ps
+   clk_fabric   1667 ps   10 ns    50 ps    300 ps        8 ps
+   ============ ========= ======== ======== ============= ========
 
 In mode func the two clocks are asynchronous and every crossing between them
 lies inside the block behind a synchronizer or a handshake, so the chip can
 drive them from unrelated sources.
 
-Each clock has its own tree inside the block. Its insertion delay is given
-below. The shortest and longest paths are the rise values of the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the ``fred``
-timing views (``make handoff-fred``) at 0 ps input transition. They grow with
-the transition, and the longest clk_core path at SS reaches 302.5 ps at the
-end of the tables (318.6 ps). The mean arrival at the port registers comes
-from the sign-off, with the constraints' driver on the pins. The figures of
-``fred_eco`` are compared in section 7.
+Each clock has its own tree inside the block, with the insertion delay listed
+below. The shortest and longest paths grow with the input transition at the
+clock pin, and the mean arrival at the port registers is taken with the
+constraints' driver on the pins.
 
-.. table:: Insertion delay of fred (ps)
+.. integration-table begin insertion
 
-   ====== ========= ========= ========= ========= ========= =========
-   Corner clk_core  clk_core  clk_core  clk_fab.  clk_fab.  clk_fab.
-          shortest  longest   mean      shortest  longest   mean
-   ====== ========= ========= ========= ========= ========= =========
-   SS     171.1     278.2     266.9     268.2     282.1     280.1
-   TT     134.3     217.0     205.3     200.2     209.5     208.5
-   FF     115.0     185.8     172.7     160.8     167.9     167.1
-   ====== ========= ========= ========= ========= ========= =========
+.. integration-table end insertion
 
 The port budgets count from the mean clock arrival at the port registers,
 as the sign-off's ``at_mean_arrival`` sets them, so the insertion delay is
@@ -260,20 +267,27 @@ the block as a sink with the delay above, and balance the block's port
 registers against the chip registers on the other side of each interface.
 Skew among the port registers is part of the block's share of the period,
 and the specification allows at most 30 ps. The tree builder is held to a
-skew of 20 ps. The sign-off of ``fred`` measured the largest distance of a
-port register from the mean as below.
+skew of 20 ps. The sign-off holds each level to the clock budgets below,
+whose skew limit in mode func is 5% of the period.
 
-.. table:: Skew at the port registers, fred (ps)
+.. integration-table begin clock-budgets
 
-   ========== ========== ========== ========== ==========
-   Clock      Mode       SS         TT         FF
-   ========== ========== ========== ========== ==========
-   clk_core   func       10.3       8.5        8.8
-   clk_fabric func       2.5        1.8        1.6
-   clk_core   scan       14.3       13.4       13.8
-   ========== ========== ========== ========== ==========
+.. integration-table end clock-budgets
 
-The budgets are the external delay allowed at the pin after the launching
+The sign-off measured the largest distance of a port register from the mean
+as below.
+
+.. integration-table begin skew
+
+.. integration-table end skew
+
+The worst slews of each level are listed below.
+
+.. integration-table begin slew
+
+.. integration-table end slew
+
+The port budgets are the external delay allowed at the pin after the launching
 edge (outputs) or before the capturing edge (inputs), from the constraints of
 both modes and the limits of the sign-off. They are listed below by
 interface. Every minimum is 0 ps, so new data must not reach an input pin
@@ -362,45 +376,33 @@ which flip-flops it holds and in what order follows the layout of each level
 and release. Test patterns must therefore be generated from the hand-off
 netlist of the level that the chip holds.
 
-The 91 clk_fabric flip-flops form the tail of chain 2 in both levels, behind
-the lockup latch ``scan_lockup_9`` (DLLx1_ASAP7_75t_L), which keeps the name
-of the chain that the first stitch gave it. The latch holds its
-bit while the clk_core flip-flop before it changes, so the first clk_fabric
-flip-flop samples a stable bit whatever the skew between the two trees.
-Delay buffers ahead of the clk_fabric tree bring its mean arrival close to
-that of clk_core, 280.1 against 266.9 ps at SS in ``fred`` (section 4) and
-against 267.1 ps in ``fred_eco``. The chip must deliver the two clock pins in
-phase during shift. How much skew between the two pins the block tolerates
-was not measured.
+The clk_fabric flip-flops form the tail of one chain, behind a lockup latch
+(DLLx1_ASAP7_75t_L). The latch keeps the name that the first stitch gave it,
+which need not match the number of the chain that now holds it. The latch
+holds its bit while the clk_core flip-flop before it changes, so the first
+clk_fabric flip-flop samples a stable bit whatever the skew between the two
+trees. Delay buffers ahead of the clk_fabric tree bring its mean arrival
+close to that of clk_core (insertion delay, section 4). The chip must deliver
+the two clock pins in phase during shift. How much skew between the two pins
+the block tolerates was not measured.
 
-In release 1.2 the chains hold 888 to 889 flip-flops in ``fred`` and 888 to
-910 in ``fred_eco`` and ``fred_metal``, the spare flops included (run
-``signoff-120``). The chain lengths of each level in release 1.1 are listed
-below, from the scan shift check
-of the final netlist (``make scan-shift`` for ``fred``, ``make eco-scan-shift``
-for ``fred_eco``), which ``make signoff`` runs after the sign-off. Both runs
-shifted every chain with no wrong and no unknown bit, in 3514 and 3590
-cycles.
+The chains hold the spare flip-flops too, two in every spare group. Their
+lengths are listed below, from the scan shift check of the final netlist
+(``make scan-shift`` for ``fred``, ``make eco-scan-shift`` and ``make
+metal-scan-shift`` for the other two levels), which ``make signoff`` runs
+after the sign-off. The check shifts a pattern through every chain and
+compares every bit that comes out.
 
-.. table:: Scan chain lengths (flip-flops)
+.. integration-table begin chains
 
-   ====== ====== ======== ====== ====== ========
-   Chain  fred   fred_eco Chain  fred   fred_eco
-   ====== ====== ======== ====== ====== ========
-   0      878    897      8      878    880
-   1      877    886      9      877    878
-   2      878    878      10     878    879
-   3      878    878      11     878    878
-   4      877    879      12     877    878
-   5      878    888      13     878    885
-   6      877    877      14     877    878
-   7      878    878      15     878    881
-   ====== ====== ======== ====== ====== ========
+.. integration-table end chains
 
-``fred`` has 14,042 flip-flops on chains of 877 to 878, and ``fred_eco``
-14,098 on chains of 877 to 897, as the routed floorplan check of the ECO
-layout (``make eco-final-check``) also reported. A tester load takes as many
-shift cycles as the longest chain (878 and 897).
+The flip-flops of each level are counted below. A tester load takes as many
+shift cycles as the longest chain of the level.
+
+.. integration-table begin flops
+
+.. integration-table end flops
 
 7 fred and fred_eco
 ===================
@@ -415,71 +417,46 @@ a write gets ERROR, while in ``fred_eco`` a write to it never gets ERROR. Both
 levels read the same ID, so software tells them apart by a write to 0x00C.
 Ports, pins, budgets and the reset and scan sequences are otherwise the same.
 
-The change was placed into the routed ``fred`` database. The netlist patch
-added 463 cells with 56 flip-flops (20 THROTTLE bits and, for each
-destination, a 4-bit window counter, a 4-bit count and an allow flag). The new
-flip-flops hang only on leaves of the clk_core tree that are reached from the
-clock pin through buffers only, clock no port register and have at most
-52 ps of clock pin slew at SS. Of the 156 such leaves the placement used 21.
-The ECO route routed those 21 leaves again with their new sinks and held the
-wires of every other clock net and of every net between the ports and their
-registers. Three held nets whose wires crossed the sites of new cells were
-let go and routed again, one of them the clock net ``clknet_0__015355_``.
-Timing repair then ran in two rounds on the extracted wires. The first found
-a worst hold slack of -13.1 ps and no slew violation and added 38 cells, and
-the second found nothing left to repair. The retention check counted 501
-added cells, and none of the 73,363 frozen cells (7,257 taps among them) was
-moved, removed or resized. The sign-off's
-own check of the frozen layout found no change to the pins, pin order,
-outline, placement or clock tree beyond the 56 new clock sinks. The ECO
-netlist was proved equivalent to the patched RTL with ``scan_en`` at 0
-(``make eco-equivalence``).
+The change is placed into the routed ``fred`` database. The netlist patch
+adds the flip-flops of the throttle (20 THROTTLE bits and, for each
+destination, a 4-bit window counter, a 4-bit count and an allow flag) with
+their logic. The new flip-flops hang only on leaves of the clk_core tree that
+are reached from the clock pin through buffers only, clock no port register
+and have at most 52 ps of clock pin slew at SS. The ECO route routes the
+leaves that took them again with their new sinks and holds the wires of every
+other clock net and of every net between the ports and their registers. A
+held net whose wires cross the site of a new cell is let go and routed again.
+Timing repair then runs twice on the extracted wires and may only add cells.
+The retention check holds every frozen cell, taps included, to its place,
+and the sign-off's own frozen check allows no change to the pins, pin order,
+outline, placement or clock tree but the new clock sinks. ``make signoff``
+proves the ECO netlist equivalent to the patched RTL with ``scan_en`` at 0
+(``make eco-equivalence``). The figures of the ECO are listed below.
 
-The sign-off figures of the two levels are compared below. Setup is worst in
-mode func at SS. Hold is worst at FF, with the same figure in both modes.
-Hold cells are counted in the hand-off netlist.
+.. integration-table begin eco
 
-.. table:: Sign-off figures of the two levels, run signoff-110
+.. integration-table end eco
 
-   ========================================= ============================ =========================
-   Figure                                    fred                         fred_eco
-   ========================================= ============================ =========================
-   Setup slack, func, SS                     +63.9 ps                     +62.4 ps
-   Hold slack, FF, both modes                +12.3 ps                     +11.1 ps
-   Port-register skew, clk_core, func, SS    10.3 ps                      10.2 ps
-   Port-register skew, clk_core, scan, SS    14.3 ps                      14.1 ps
-   Mean clock arrival, clk_core, SS          266.9 ps                     267.1 ps
-   Mean clock arrival, clk_fabric, SS        280.1 ps                     280.1 ps
-   Longest clk_core path, SS (Liberty)       278.2 ps                     278.2 ps
-   Clock pin slew, worst, TT (limit 60 ps)   44.8 ps                      48.8 ps
-   Pin slew, worst, SS (limit 320 ps)        212.3 ps                     275.6 ps
-   Static IR drop, VDD and VSS               0.86%, 0.89%                 0.86%, 0.89%
-   Power at TT (in the macros)               53.4 mW (32.8 mW)            53.6 mW (32.8 mW)
-   Standard cells, taps and fill aside       66,106                       66,607
-   Cells added by the ECO                    none                         501 (463 + 38)
-   Hold cells (HB)                           3,481                        3,519
-   Flip-flops                                14,042                       14,098
-   Cell area                                 10,582 um2                   10,642 um2
-   Scan chain lengths                        877 to 878                   877 to 897
-   ========================================= ============================ =========================
+The sign-off figures of the three levels are compared below, with
+``fred_metal`` (section 9) beside the other two. The new flip-flops of
+``fred_eco`` load the leaves that took them, which raises the slew at the
+clock pins of those leaves.
 
-The 56 new flip-flops load the 21 leaves that took them. The worst clock pin
-slew at TT rose from 44.8 to 48.8 ps (at
-``g_dest[3].u_release.copy_match[0][0][3]``), 11.2 ps inside its limit. The
-mean clk_core arrival at the port registers rose by 0.2 ps at SS, and the
-worst func port register of ``fred_eco`` there is
-``g_dest[3].u_egress.qout_data[12]``, 10.2 ps before the mean and within the
-specification's 30 ps. At TT and FF the clk_core insertion delays and
-port-register skews of ``fred_eco`` lie within 0.2 ps of the figures of
-``fred`` in section 4, and its clk_fabric figures within 0.1 ps.
+.. integration-table begin levels
+
+.. integration-table end levels
+
+The hold cells of each level are listed below by the pin that they serve.
+
+.. integration-table begin hold
+
+.. integration-table end hold
 
 The release loop runs from the head flags, the credit flag, the enables and,
 in ``fred_eco``, the allow flag of each destination to its release unit's
 registers. Its slack comes from the flow's own extraction (``make
-loop-slack``, run on the layouts of run ``signoff-110``). It is 148.6, 119.0,
-130.8 and 124.9 ps for destinations 0 to 3 in ``fred`` and 120.8, 75.3, 93.9
-and 105.3 ps in ``fred_eco``, where the worst paths of destinations 1 and 2
-start at the destination enable register.
+loop-slack``), which ``make signoff`` does not run, so these notes give no
+figure for it.
 
 A chip without the throttle takes its views from ``build/handoff/fred/``, and
 a chip that needs THROTTLE takes them from ``build/handoff/fred_eco/``. Both
@@ -495,13 +472,12 @@ listed below.
    ============================================= ==========================================
    ``fred.gds``, ``fred.v``, ``fred.spef``       the ECO's cells and wires, with the same
                                                  pins and macros
-   ``fred.lef``                                  same size and pins, and 28,083 obstruction
-                                                 shapes in both, some of them cut
-                                                 differently
-   Liberty views (``fred_*.lib``)                library name (section 1), and arcs that
-                                                 differ by less than 1.5 ps on 1,180 of
-                                                 the 1,205 pins and by up to 3.7 ps on
-                                                 the worst (``qin2_ready``)
+   ``fred.lef``                                  same size and pins, and obstruction
+                                                 shapes cut where the ECO's wires run
+                                                 (hand-off check, section 1)
+   Liberty views (``fred_*.lib``)                library name (section 1), and arcs
+                                                 timed on the level's own netlist and
+                                                 parasitics
    SDC files (``fred_*.sdc``)                    clk_core reference register of the
                                                  budgets (section 1)
    ============================================= ==========================================
@@ -550,9 +526,12 @@ uses, one instance a line. The floorplan check reads that list from
 inputs, open outputs and the flops' connections. Without the list no spare
 may be used.
 
-The map below is generated by ``make spare-map`` from the final layout of
-``fred`` and must not be edited. Given the list as ``SPARE_MAP_USED``, the
-map adds a column of the used spares of each group.
+The map below is generated from the final layout of ``fred`` by ``make
+integration-tables``, together with the tables of these notes and from the
+same run, and must not be edited. Its last column names the spares that the
+metal change of ``fred_metal`` used. ``make spare-map`` writes the same map
+from a working build, with the column of used spares if the list is given as
+``SPARE_MAP_USED``.
 
 .. spare-map begin
 
@@ -664,15 +643,20 @@ In all, 84 groups (82 on clk_core, 2 on clk_fabric) hold 1176 spare cells, and
 
 ``fred_metal`` adds STATUS bit 17 CREDIT_ERROR (interface datasheet, section
 14), made in metal only on the spare cells of the routed ``fred_eco``
-database. No cell was added, removed, moved or resized, and fill and taps are
-those of ``fred_eco``. The base layers, pins, pin order, outline and clock
-tree are held by the sign-off's frozen check against the final ``fred_eco``
-DEF, and the masks of M8, M9 and the vias above M7 are held shape for
-shape. The change used one spare flop and seven spare gates
-(``build/metal/layout/1_metal_edit.spares``) and routed again only the nets
-whose pins changed, on M2 to M5. Software tells ``fred_metal`` apart from
-``fred_eco`` only by the chip's own revision, because ID and the register map
-are otherwise the same. Portable software reads CREDIT_ERRORS_d.
+database. No cell is added, removed, moved or resized, and fill and taps are
+those of ``fred_eco``. The sign-off's frozen check holds the base layers,
+pins, pin order, outline and clock tree to the final ``fred_eco`` DEF, and
+the masks of M8, M9 and the vias above M7 shape for shape. The change uses
+spare cells alone, which it lists in ``build/metal/layout/1_metal_edit.spares``
+(the used spares of section 8), and routes again only the nets whose pins
+changed, on M2 to M5. Software tells ``fred_metal`` apart from ``fred_eco``
+only by the chip's own revision, because ID and the register map are
+otherwise the same. Portable software reads CREDIT_ERRORS_d. The figures of
+the change are listed below.
+
+.. integration-table begin metal
+
+.. integration-table end metal
 
 A chip takes the views of one level, all from that level's hand-off folder,
 as listed below. The abstract, pin order and supply grid are the same at all
@@ -682,15 +666,13 @@ mixed.
 
 .. table:: Views a chip takes for each level
 
-   ============ ======================== ===============================================
-   Level        Hand-off folder          Use
-   ============ ======================== ===============================================
-   fred         ``build/handoff/fred/``  the frozen design, without THROTTLE
-   fred_eco     ``build/handoff/fred_eco/``
-                                         base masks of a part with THROTTLE, and the base
-                                         layers of ``fred_metal``
-   fred_metal   ``build/handoff/fred_metal/``
-                                         a part with THROTTLE and CREDIT_ERROR, built from
-                                         the base masks of ``fred_eco`` and new masks of
-                                         M1 to M7 and the vias between them
-   ============ ======================== ===============================================
+   ============ ============================== ==============================================
+   Level        Hand-off folder                Use
+   ============ ============================== ==============================================
+   fred         ``build/handoff/fred/``        the frozen design, without THROTTLE
+   fred_eco     ``build/handoff/fred_eco/``    base masks of a part with THROTTLE, and the
+                                               base layers of ``fred_metal``
+   fred_metal   ``build/handoff/fred_metal/``  a part with THROTTLE and CREDIT_ERROR, built
+                                               from the base masks of ``fred_eco`` and new
+                                               masks of M1 to M7 and the vias between them
+   ============ ============================== ==============================================
