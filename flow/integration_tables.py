@@ -395,9 +395,11 @@ def layout(build):
         signoff = build.signoff[name]
         return ", ".join(fixed(signoff.figure(f"wire_length_{layer}_um"), 0) for layer in ("M1", "M8", "M9"))
 
-    rows = [("Signal nets, open", lambda name: "{}, {}".format(
-                count(build.signoff[name].item("routing", "opens", r"of (\d+) signal nets").group(1)),
-                build.signoff[name].item("routing", "opens", r"^(\d+) of").group(1))),
+    def share(name, check, item, pattern):
+        part, whole = build.signoff[name].item(check, item, pattern).groups()
+        return f"{count(part)} of {count(whole)}"
+
+    rows = [("Signal nets open", lambda name: share(name, "routing", "opens", r"^(\d+) of (\d+) signal nets open$")),
             ("Nets above M7", lambda name: build.signoff[name].item(
                 "routing", "top_layer", r"^(\d+) nets above M7$").group(1)),
             ("Signal wire on M1, M8, M9 (um)", wires),
@@ -408,11 +410,9 @@ def layout(build):
             ("Stock markers, not judged", lambda name: "{} in {} rules".format(
                 count(build.signoff[name].figure("drc_stock_markers")),
                 build.signoff[name].note("drc", r"markers lie in (\d+) rules").group(1))),
-            ("LVS nets open", lambda name: "{} of {}".format(*build.signoff[name].item(
-                "lvs", "opens", r"^(\d+) of (\d+) nets open$").groups())),
+            ("LVS nets open", lambda name: share(name, "lvs", "opens", r"^(\d+) of (\d+) nets open$")),
             ("LVS shorts", lambda name: build.signoff[name].item("lvs", "shorts", r"^(\d+) shorts$").group(1)),
-            ("Ports without label", lambda name: "{} of {}".format(*build.signoff[name].item(
-                "lvs", "ports", r"^(\d+) of (\d+) ports").groups()))]
+            ("Ports without label", lambda name: share(name, "lvs", "ports", r"^(\d+) of (\d+) ports"))]
     body = [[label] + [value(name) for name in NAMES] for label, value in rows]
     return [("The routing, DRC and LVS checks of the sign-off gave the figures below in RUN "
              "(report.json).", "Routing, DRC and LVS", ["Figure"] + NAMES, body)]
@@ -640,7 +640,7 @@ def eco(build):
         changes = build.signoff["fred_eco"].item("frozen", item, r"^(\d+) changes$").group(1)
         rows.append((f"Frozen check, {item.replace('_', ' ')}", f"{changes} changes"))
     allowed = build.signoff["fred_eco"].note("frozen", r"clock_tree: frozen.except allows (\d+) changes").group(1)
-    rows.append(("Frozen check, clock tree changes allowed", allowed))
+    rows.append(("Frozen check, clock tree changes excepted", allowed))
     return [("The ECO of fred_eco in RUN gave the figures below, from the reports of its placement "
              "(eco_place.rpt), route (eco_route.rpt), repair rounds (eco_repair.rpt), the retention "
              "check (retention.rpt) and the sign-off's frozen check (report.json).",
