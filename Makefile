@@ -26,7 +26,7 @@ THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 include tools/tools.mk
 .DEFAULT_GOAL := all
 -include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk eco/metal.mk eco/metal_layout.mk checks/mutant_proofs/mutant_proofs.mk
-include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk checks/retention/retention.mk
+include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk checks/retention/retention.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
         signoff-timing ci ci-flow equivalence early floorplan-check final-check \
@@ -195,9 +195,9 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.sha
 # to which other makefiles may add. Both levels start from the routed fred
 # layout and run side by side; every check runs, and any failure fails the
 # target.
-SIGNOFF_CHECKS     += final-check scan-shift bench-4state handoff-fred
+SIGNOFF_CHECKS     += final-check scan-shift bench-4state handoff-fred hold-report
 ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4state eco-bench-reset-random retention-check \
-                      handoff-fred_eco
+                      handoff-fred_eco eco-hold-report
 
 .PHONY: signoff-fred signoff-fred_eco
 
