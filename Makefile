@@ -355,12 +355,13 @@ run-ci-checks:
 	@mkdir -p $(BUILD)/fault/$(if $(CHECK_SDC),constraints,layout)
 	$(call run_layout,flow/ci_checks.tcl,$(DATABASE),,$(LOG_DIR)/ci_checks_fault.log,FLOW_MODE=func FLOW_REPORTS=$(BUILD)/fault/$(if $(CHECK_SDC),constraints,layout) $(if $(CHECK_SDC),FLOW_SDC=$(CHECK_SDC)))
 
-# Hold cells of the routed layout by the pin they serve, and the scan hops by
-# the level at which their two clock paths part
+# Hold cells of the routed layout by the pin they serve and by launch and
+# capture unit, and the scan hops by the level at which their two clock
+# paths part
 .PHONY: hold-report
 
 hold-report: $(LAYOUT_DIR)/10_finish.odb
-	$(call run_layout,flow/hold_report.tcl,$<,,$(LOG_DIR)/hold_report.log,HOLD_REPORT=$(REPORT_DIR)/hold_cells.rpt)
+	$(call run_layout,flow/hold_report.tcl,$<,,$(LOG_DIR)/hold_report.log,HOLD_SPEF=$(FINAL_DIR)/$(TOP).spef HOLD_REPORT=$(REPORT_DIR)/hold_cells.rpt)
 	@cat $(REPORT_DIR)/hold_cells.rpt
 
 # ============================================================================

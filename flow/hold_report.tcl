@@ -1,11 +1,22 @@
 # ----------------------------------------------------------------------------
 # hold_report.tcl
-# Hold cells by load and scan hops by clock parting
+# Hold cells by load and unit, scan hops by parting
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/common.tcl
+open_scenes 1
 
-read_db $::env(FLOW_IN)
+# The routed layout is timed with its extracted wires, an earlier stage with
+# the estimate named in HOLD_WIRES.
+if {[info exists ::env(HOLD_SPEF)]} {
+  read_spef $::env(HOLD_SPEF)
+  read_scene_constraints
+} elseif {[info exists ::env(HOLD_WIRES)]} {
+  estimate_wires $::env(HOLD_WIRES)
+} else {
+  error "hold report: neither HOLD_SPEF nor HOLD_WIRES is set"
+}
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -68,6 +79,43 @@ foreach inst [$block getInsts] {
   if {![string match HB* [[$inst getMaster] getName]]} continue
   dict incr counts [load_kind $inst]
   incr total
+}
+
+# ============================================================================
+# Hold cells by launch and capture unit
+# ============================================================================
+
+# A unit is the instance under the top that holds the register or macro, and
+# the ports count as one unit. Each cell counts to the path of least hold
+# slack through its input over every scene, so a cell on a scan input goes
+# to the scan path of mode scan.
+proc unit_of {pin} {
+  if {[$pin is_top_level_port]} {
+    return port
+  }
+  set name [string map {\\ {}} [get_full_name [$pin instance]]]
+  if {[regexp {^spare_} $name]} {
+    return spare
+  }
+  if {[regexp {^((g_\w+\[\d+\]\.)?u_\w+)\.} $name -> unit]} {
+    return $unit
+  }
+  return $::design_top
+}
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  set ends [find_timing_paths -through [sta::find_pin "[$inst getName]/A"] -path_delay min \
+    -sort_by_slack -group_path_count 1]
+  if {[llength $ends]} {
+    set end [lindex $ends 0]
+    set pair [list [unit_of [get_property $end startpoint]] [unit_of [get_property $end endpoint]]]
+  } else {
+    set pair {none none}
+  }
+  dict incr pairs [list {*}$pair [load_kind $inst]]
+  dict incr pairs [list {*}$pair total]
 }
 
 # ============================================================================
@@ -184,4 +232,29 @@ foreach band {"same leaf" "1 or 2 levels" "3 or 4 levels" "5 or more levels"} {
   puts $report [format "  %-20s %8d %12d %10d" $band $count $with $cells]
 }
 puts $report [format "  %-20s %8d" total $hops]
+
+set kinds {scan data macro logic port unloaded}
+set rows {}
+dict for {key count} $pairs {
+  lassign $key launch capture kind
+  if {$kind eq "total"} {
+    lappend rows [list $launch $capture $count]
+  }
+}
+puts $report ""
+puts $report [format "%-22s %-22s %6s %6s %6s %6s %6s %6s %8s" "HB cells, launch unit" "capture unit" {*}$kinds total]
+foreach row [lsort -integer -decreasing -index 2 [lsort -index 1 [lsort -index 0 $rows]]] {
+  lassign $row launch capture count
+  set columns {}
+  foreach kind $kinds {
+    set key [list $launch $capture $kind]
+    lappend columns [expr {[dict exists $pairs $key] ? [dict get $pairs $key] : 0}]
+  }
+  puts $report [format "  %-20s %-22s %6d %6d %6d %6d %6d %6d %8d" $launch $capture {*}$columns $count]
+}
+set columns {}
+foreach kind $kinds {
+  lappend columns [dict get $counts $kind]
+}
+puts $report [format "  %-20s %-22s %6d %6d %6d %6d %6d %6d %8d" total "" {*}$columns $total]
 close $report
