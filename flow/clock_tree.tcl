@@ -59,6 +59,17 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # macro_clock_lead levels above the leaf, so the macro is clocked ahead of
 # the write registers and its 50 ps of hold need fewer buffers. The buffer
 # is put at the clock pins and legalized out of the halo from there.
+#
+# Spare flops are left out of the choice of leaf. The north-band spares
+# make leaves of their own beside the stage macros, which drew eight or
+# nine macro buffers onto one tree net.
+#
+# The macro buffers that hang from one tree net share a branch buffer, put
+# at their centre, so the net takes one input more and not several. The
+# tree builder has balanced it without them, and their load made every
+# register below it late (the egress data of g_dest[3] by 17 ps in release
+# 1.2). The branch costs a buffer delay, which the lead of three levels
+# gives back.
 proc plain_leaf {net root} {
   if {[dict exists $::leaf_of $net]} {
     return [dict get $::leaf_of $net]
@@ -88,6 +99,7 @@ set leaf_of {}
 set leaf_set {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+  if {[regexp {^spare_[cf]\d+_flop\d$} [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL" || ![plain_leaf $net $clock_root]} continue
   foreach iterm [$net getITerms] {
@@ -102,6 +114,8 @@ if {![llength $leaf_buffers]} {
 }
 
 set macro_buffer [$db findMaster $macro_clock_buffer]
+set branches {}
+set spots {}
 set index 0
 foreach inst $macro_insts {
   lassign [centre_of [[$inst findITerm [lindex $macro_clock_pins 0]] getBBox]] x y
@@ -125,10 +139,21 @@ foreach inst $macro_insts {
     if {$driver eq ""} break
     set parent [[$driver findITerm A] getNet]
   }
+  if {![dict exists $branches $parent]} {
+    set branch [odb::dbInst_create $block $macro_buffer macro_branch_[dict size $branches]]
+    set branch_net [odb::dbNet_create $block macro_branch_net_[dict size $branches]]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $parent
+    [$branch findITerm Y] connect $branch_net
+    dict set branches $parent [list $branch $branch_net]
+  }
+  lassign [dict get $branches $parent] branch branch_net
+  dict lappend spots $branch [list $x $y]
+
   set buffer [odb::dbInst_create $block $macro_buffer macro_clock_$index]
   set net [odb::dbNet_create $block macro_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $branch_net
   [$buffer findITerm Y] connect $net
   foreach pin $macro_clock_pins {
     [$inst findITerm $pin] connect $net
@@ -136,6 +161,18 @@ foreach inst $macro_insts {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr index
+}
+
+dict for {branch points} $spots {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $branch setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+  $branch setPlacementStatus PLACED
 }
 
 repair_clock_nets

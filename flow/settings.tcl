@@ -196,7 +196,7 @@ set clock_max_skew     20
 set clock_max_slew     70
 set macro_clock_pins   {wclk rclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_SL
-set macro_clock_lead   2
+set macro_clock_lead   3
 set tree_delay_buffer  BUFx4_ASAP7_75t_L
 set balance_margin     10
 
