@@ -364,6 +364,21 @@ hold-report: $(LAYOUT_DIR)/10_finish.odb
 	$(call run_layout,flow/hold_report.tcl,$<,,$(LOG_DIR)/hold_report.log,HOLD_SPEF=$(FINAL_DIR)/$(TOP).spef HOLD_REPORT=$(REPORT_DIR)/hold_cells.rpt)
 	@cat $(REPORT_DIR)/hold_cells.rpt
 
+# Spread of the port registers' clock arrival about the mean, counted as the
+# sign-off's clock check counts it, on the routed layout
+.PHONY: port-skew global-route-reports
+
+port-skew: $(LAYOUT_DIR)/10_finish.odb
+	$(call run_layout,flow/port_skew.tcl,$<,,$(LOG_DIR)/port_skew.log,SKEW_SPEF=$(FINAL_DIR)/$(TOP).spef SKEW_REPORT=$(REPORT_DIR)/port_skew.rpt)
+	@cat $(REPORT_DIR)/port_skew.rpt
+
+# Both reports at global route, timed on the router's estimate
+global-route-reports: $(LAYOUT_DIR)/8_global_route.odb
+	$(call run_layout,flow/hold_report.tcl,$<,,$(LOG_DIR)/hold_report_global_route.log,HOLD_WIRES=-global_routing HOLD_REPORT=$(REPORT_DIR)/hold_cells_global_route.rpt)
+	$(call run_layout,flow/port_skew.tcl,$<,,$(LOG_DIR)/port_skew_global_route.log,SKEW_WIRES=-global_routing SKEW_REPORT=$(REPORT_DIR)/port_skew_global_route.rpt)
+	@head -8 $(REPORT_DIR)/hold_cells_global_route.rpt
+	@cat $(REPORT_DIR)/port_skew_global_route.rpt
+
 # ============================================================================
 # Picture
 # ============================================================================
