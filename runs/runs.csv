@@ -38,3 +38,8 @@ signoff-120 (fred_metal),sign-off at 19395a7,57.3,0.0,10.1,0,0,16608,0,signoff-1
 signoff-121 (fred),sign-off at 393ad7c,69.3,0.0,10.1,0,0,16548,,signoff-121.rst
 signoff-121 (fred_eco),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst
 signoff-121 (fred_metal),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst
+causes-110 (fred),global route (ae9ba22 rebuilt),57.4,0.0,10.0,,not routed,16361,,release-121-causes.rst
+causes-121 (fred),global route (build of signoff-121),55.2,0.0,10.0,,not routed,16502,,release-121-causes.rst
+causes-leaf (fred),global route,26.3,0.0,10.0,,not routed,16486,,release-121-causes.rst
+causes-lead2 (fred),global route,59.0,0.0,10.0,,not routed,16510,,release-121-causes.rst
+causes-branch (fred),global route,25.6,0.0,10.0,,not routed,16462,,release-121-causes.rst
