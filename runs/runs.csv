@@ -38,3 +38,5 @@ signoff-120 (fred_metal),sign-off at 19395a7,57.3,0.0,10.1,0,0,16608,0,signoff-1
 signoff-121 (fred),sign-off at 393ad7c,69.3,0.0,10.1,0,0,16548,,signoff-121.rst
 signoff-121 (fred_eco),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst
 signoff-121 (fred_metal),sign-off at 393ad7c,57.3,0.0,10.1,0,0,16608,0,signoff-121.rst
+fast-margin (889 ps),routed fred of signoff-121 (flow timer at SS),63.0,0.0,,,,,,fast-margin.rst
+fast-margin (800 ps),routed fred of signoff-121 at 800 ps (flow timer at SS),-23.3,-478.8,,,,,,fast-margin.rst
