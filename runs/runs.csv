@@ -44,3 +44,5 @@ causes-121 (fred),global route (build of signoff-121),55.2,0.0,10.0,,not routed,
 causes-leaf (fred),global route,26.3,0.0,10.0,,not routed,16486,,release-121-causes.rst
 causes-lead2 (fred),global route,59.0,0.0,10.0,,not routed,16510,,release-121-causes.rst
 causes-branch (fred),global route,25.6,0.0,10.0,,not routed,16462,,release-121-causes.rst
+fast-margin (889 ps),routed fred of signoff-121 (flow timer at SS),63.0,0.0,,,,,,fast-margin.rst
+fast-margin (800 ps),routed fred of signoff-121 at 800 ps (flow timer at SS),-23.3,-478.8,,,,,,fast-margin.rst
