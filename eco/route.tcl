@@ -81,7 +81,8 @@ foreach bterm [$block getBTerms] {
 
 # A metal-only change keeps the wires of the nets it changes, so that only
 # the layers of the new wires change. A changed net is cut at the pins it
-# lost, and only its new pins are routed, to the kept wire.
+# lost, and only its new pins are routed, to the kept wire. The kept wire
+# must come back whole, and the route's violations are read on the result.
 set keep [expr {[info exists ::env(ECO_KEEP)] && $::env(ECO_KEEP)}]
 set pending {}
 set routed $changed
@@ -137,10 +138,8 @@ dict for {name net} $held {
 # stay as they are.
 set layer_options {}
 if {[info exists ::env(ECO_LAYERS)] && $keep} {
-  # A top routing layer would route the kept nets with upper wires anew, so
-  # the band is set on the routed nets alone.
-  # Kept wire above the band leaves the routed nets for the route, so the
-  # band holds for them all.
+  # Kept wire above the band leaves the routed nets for the route (see
+  # keep_open), so the band holds for them all.
   set_routing_layers -signal $::env(ECO_LAYERS)
   set_net_routing -layers $::env(ECO_LAYERS) [dict keys $routed]
 } elseif {[info exists ::env(ECO_LAYERS)]} {

@@ -379,17 +379,14 @@ proc pin_boxes {iterm} {
   return $boxes
 }
 
-# Boxes of the elements on the routing layers from M2 up to top, or on
-# every layer, cuts included, where top is "all"
-proc element_boxes {elements top} {
+# Boxes of the elements on every layer, cuts included
+proc element_boxes {elements} {
   set tech [[ord::get_db] getTech]
   set boxes {}
   foreach element $elements {
     switch -- [lindex $element 0] {
       seg {
         lassign $element - layer x1 y1 ext1 x2 y2 ext2
-        set number [layer_number $layer]
-        if {$top ne "all" && ($number < 2 || $number > $top)} continue
         set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
         if {$ext1 eq ""} { set ext1 $half }
         if {$ext2 eq ""} { set ext2 $half }
@@ -411,18 +408,11 @@ proc element_boxes {elements top} {
         lassign $element - - x y name
         foreach box [[$tech findVia $name] getBoxes] {
           set layer [$box getTechLayer]
-          if {$top ne "all"} {
-            if {[$layer getType] ne "ROUTING"} continue
-            set number [$layer getRoutingLevel]
-            if {$number < 2 || $number > $top} continue
-          }
           lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
         }
       }
       rect {
         lassign $element - layer x y dx1 dy1 dx2 dy2
-        set number [layer_number $layer]
-        if {$top ne "all" && ($number < 2 || $number > $top)} continue
         lappend boxes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
       }
     }
@@ -507,7 +497,7 @@ proc keep_prepare {changed top report_name} {
     }
     puts $report [format "%-26s %5d %5d %5d %6d  %s" $name [dict size $touched] [llength $lost_boxes] [llength $new_pins] [llength $cut] $cut_layers]
     if {[llength $new_pins]} {
-      dict set pending $name [list $elements [dict keys $touched] [wire_shapes $net]]
+      dict set pending $name [list $elements [dict keys $touched]]
     }
   }
   close $report
@@ -572,14 +562,16 @@ proc element_pieces {elements} {
   return [dict values $pieces]
 }
 
-proc set_dont_touch_free {iterm connect net} {
+# Moves a pin to a net, or off its net where net is NULL, also on a cell
+# under dont_touch
+proc move_pin {iterm net} {
   set inst [$iterm getInst]
   set dont_touch [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  if {$connect} {
-    $iterm connect $net
-  } else {
+  if {$net eq "NULL"} {
     $iterm disconnect
+  } else {
+    $iterm connect $net
   }
   $inst setDoNotTouch $dont_touch
 }
@@ -634,7 +626,7 @@ proc keep_open {pending top} {
       dict set piece_pins $piece $pins
       if {![llength $pins]} continue
       set distance ""
-      foreach box [element_boxes $piece_elements all] {
+      foreach box [element_boxes $piece_elements] {
         lassign $box - x1 y1 x2 y2
         foreach iterm $new_pins {
           set pin [$iterm getBBox]
@@ -663,7 +655,7 @@ proc keep_open {pending top} {
       lappend freed {*}$pins
     }
     foreach iterm $freed {
-      set_dont_touch_free $iterm 0 $net
+      move_pin $iterm NULL
     }
     encode_elements $net $routed_elements
     if {[llength $rest]} {
@@ -673,7 +665,7 @@ proc keep_open {pending top} {
           lassign $element - - x y via_name
           odb::dbSBox_create $swire [$tech findVia $via_name] $x $y NONE
         } else {
-          foreach box [element_boxes [list $element] all] {
+          foreach box [element_boxes [list $element]] {
             lassign $box layer x1 y1 x2 y2
             odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
           }
@@ -695,7 +687,7 @@ proc keep_open {pending top} {
       set bterm [odb::dbBTerm_create $net eco_stub_${name}_$index]
       $bterm setIoType INOUT
       set bpin [odb::dbBPin_create $bterm]
-      foreach box [element_boxes [list $element] all] {
+      foreach box [element_boxes [list $element]] {
         lassign $box box_layer x1 y1 x2 y2
         if {$box_layer eq $layer} {
           odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
@@ -722,7 +714,7 @@ proc keep_close {lifted} {
     set net [$block findNet $name]
     $net destroySWires
     foreach iterm $freed {
-      set_dont_touch_free $iterm 1 $net
+      move_pin $iterm $net
     }
     set elements {}
     if {[$net getWire] ne "NULL"} {
@@ -763,9 +755,9 @@ proc box_minus {box boxes} {
 
 # Boxes of the kept elements that the final elements do not cover
 proc uncovered_boxes {kept final} {
-  set final_boxes [element_boxes $final all]
+  set final_boxes [element_boxes $final]
   set missing {}
-  foreach box [element_boxes $kept all] {
+  foreach box [element_boxes $kept] {
     lappend missing {*}[box_minus $box $final_boxes]
   }
   return $missing
