@@ -220,3 +220,36 @@ written. The cases found and their cover are listed below.
                   and ID is the same on every level.               as the portable way (interface datasheet,
                                                                    section 14).
    ==== ========= ================================================ ============================================= ==============================================
+
+5 Release 1.2.1
+===============
+
+Release 1.2 was read against its run records, scripts, integration notes and
+layouts after its clean-checkout sign-off. The cases found and their cover are
+listed below.
+
+.. table:: Findings of release 1.2 and their cover in release 1.2.1
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   J1   minor     Sections 1 to 7 of the integration notes gave    Every figure of the notes stands in a table   The notes of release 1.2.1, generated from
+                  release 1.1 figures (port-register skew 10.3 ps, that ``make integration-tables`` writes from its clean-checkout run signoff-1211,
+                  chains of 877 to 878) beside release 1.2's.      the reports of one clean-checkout run, named  ``make integration-tables-fault`` (a report
+                                                                   with its commit. A missing report, section or without a needed section stops the
+                                                                   figure stops the generator.                   generator)
+   J2   minor     The equivalence job of ``fred_metal`` paired     The edit script writes the pair it made (flag Run metal-equivalence,
+                  registers by name, found no partner for          flop to ``credit_error_q``, pin and           ``make metal-equivalence`` in the level's
+                  ``credit_error_q`` in its spare flop and ended   polarity). The job reads it and compares the  sign-off list, ``make
+                  with no answer.                                  pair at an added output of both copies.       metal-equivalence-fault`` (the flop named for
+                                                                                                                 ``ticket_empty_q`` is refuted)
+   J3   minor     The port-register skew (10.3 to 17.1 ps), the    The macro clock buffers had piled onto tree   Run release-121-causes (release 1.1, 1.2 and
+                  static IR drop (0.89 to 1.03%) and the hold      nets of spare-only leaves beside the stage    the fix at global route), run signoff-1211
+                  cells by load moved from release 1.1 to 1.2      macros (nine on one net). Spare flops no      (the fix routed and signed off), hold report
+                  with no stated cause.                            longer choose the leaf, and the buffers of    by launch and capture unit
+                                                                   one tree net share a branch buffer three
+                                                                   levels up.
+   J4   major     The metal change routed its 19 nets afresh, so   The route keeps the wires of the changed      Frozen check of ``fred_metal`` with M4 to M9
+                  M1 to M7 and V1 to V6 differed from              nets, cuts them only at the pins they left,   and V3 to V8, run metal-layers (changed
+                  ``fred_eco``, six of them only by removal.       and routes the new connections on M2 and M3.  layers before and after)
+   ==== ========= ================================================ ============================================= ==============================================
