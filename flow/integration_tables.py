@@ -141,6 +141,32 @@ def read_hold(path):
     return counts
 
 
+def read_hold_units(path):
+    """The launch and capture section of a hold report, as rows and the total."""
+    lines = read_text(path).splitlines()
+    for index, line in enumerate(lines):
+        if re.match(r"^HB cells, launch unit\s+capture unit(\s+\w+)+\s*$", line):
+            columns = line.split()[6:]
+            break
+    else:
+        raise Missing(f"{path}: no section 'HB cells, launch unit'")
+    rows = []
+    for line in lines[index + 1:]:
+        words = line.split()
+        if len(words) == len(columns) + 2 and all(word.isdigit() for word in words[2:]):
+            rows.append((words[0], words[1], [int(word) for word in words[2:]]))
+        elif len(words) == len(columns) + 1 and words[0] == "total":
+            total = [int(word) for word in words[1:]]
+            break
+        else:
+            raise Missing(f"{path}: unread line in section 'HB cells, launch unit': {line.strip()}")
+    else:
+        raise Missing(f"{path}: section 'HB cells, launch unit' has no total")
+    if [sum(row[2][column] for row in rows) for column in range(len(columns))] != total:
+        raise Missing(f"{path}: the unit pairs do not add up to the total")
+    return columns, rows, total
+
+
 def count_hold_cells(path):
     """HB cells among the instances of the sign-off's power analysis."""
     lines = read_text(path).splitlines()
@@ -598,6 +624,23 @@ def hold(build):
     return [(intro, "Hold cells by load", ["Load"] + NAMES, body)]
 
 
+def hold_units(build):
+    layout = build.level("fred")[2]
+    columns, rows, total = read_hold_units(os.path.join(build.hold, f"{layout}/reports/hold_cells.rpt"))
+    if total[-1] != build.hold_cells("fred")["total"]:
+        raise Missing(f"fred: the unit pairs count {total[-1]} HB cells, the load section another number")
+    shown = [row for row in rows if row[2][-1] >= 10]
+    rest = [row for row in rows if row[2][-1] < 10]
+    body = [[launch, capture] + [count(value) for value in values] for launch, capture, values in shown]
+    body.append([f"{len(rest)} other pairs", ""] +
+                [count(sum(row[2][column] for row in rest)) for column in range(len(columns))])
+    body.append(["total", ""] + [count(value) for value in total])
+    intro = ("The hold cells of fred in RUN are listed below by the unit of the register, macro or port "
+             "that launches the path they delay and the unit that captures it, from the same hold report. "
+             "Pairs with fewer than 10 cells are summed in one row.")
+    return [(intro, "Hold cells of fred by launch and capture unit", ["Launch", "Capture"] + columns, body)]
+
+
 def eco(build):
     place = build.figures("fred_eco", "reports/eco_place.rpt")
     route = build.figures("fred_eco", "reports/eco_route.rpt")
@@ -735,6 +778,7 @@ BLOCKS = {
     "chains": chains,
     "flops": flops,
     "hold": hold,
+    "hold-units": hold_units,
     "eco": eco,
     "levels": levels,
     "metal": metal,
