@@ -130,15 +130,30 @@ for {set dest 0} {$dest < 4} {incr dest} {
 
 # The counters' keep term, low while the core reset or a CLEAR holds them,
 # meets each error event in the NAND that enables the counter's clock gate
-# (event | reset | clear). Its source, inverted by the copies as needed, is
-# the clear term that the flag takes.
+# (event | reset | clear). Repair may have put an AND with an inverter
+# behind it in the NAND's place. The keep term's source, inverted by the
+# copies as needed, is the clear term that the flag takes.
+proc drives_gate_enable {inst parity} {
+  foreach load [loads [pin_net $inst Y]] {
+    lassign $load iterm load_parity
+    if {$load_parity == $parity && [string match ICG* [[[$iterm getInst] getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "ENA"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clear_source ""
 foreach net $error_nets {
   set found ""
   foreach load [loads $net] {
     lassign $load iterm parity
     set inst [$iterm getInst]
-    if {$parity || ![string match NAND2* [[$inst getMaster] getName]]} continue
+    if {$parity} continue
+    set master [[$inst getMaster] getName]
+    if {!([string match NAND2* $master] && [drives_gate_enable $inst 0])
+        && !([string match AND2* $master] && [drives_gate_enable $inst 1])} continue
     set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
     lassign [source_of [pin_net $inst $other]] root keep_parity
     set found [list $root [expr {$keep_parity ^ 1}]]
