@@ -68,8 +68,8 @@ the route's check counts 17 in all), and no open or ring.
 3 Attempts
 ==========
 
-Each attempt below was run on the edit database of release 1.2, and the
-last one is committed.
+Each attempt below was run on the edit database of release 1.2 (the
+``fred_eco`` layout of run signoff-121), and the last one is committed.
 
 .. code-block:: text
 
@@ -91,8 +91,11 @@ last one is committed.
 
 The sign-off's frozen check, run on both layouts with all 17 wiring layers
 listed (``signoff run --only frozen``), gives the changed layers below. The
-new figures are of the build at 856ca04. The wire length is of the changed
-nets, and the new wire is the part not in ``fred_eco``.
+new figures are of the committed route (856ca04) on the same ``fred_eco``
+layout of release 1.2, so that only the route differs. The wire length is of
+the changed nets, and the new wire is the part not in ``fred_eco``. Release
+1.2.1 rebuilds ``fred_eco`` on a changed tree, and its own figures are those
+of its sign-off run.
 
 .. code-block:: text
 
