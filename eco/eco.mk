@@ -246,7 +246,7 @@ loop-slack: $(ECO_FINAL)/$(TOP).def $(FINAL_DIR)/$(TOP).def
 .PHONY: eco-hold-report
 
 eco-hold-report: $(ECO_LAYOUT)/7_eco_finish.odb
-	$(call run_layout,flow/hold_report.tcl,$<,,$(ECO_LOGS)/hold_report.log,HOLD_REPORT=$(ECO_REPORTS)/hold_cells.rpt)
+	$(call run_layout,flow/hold_report.tcl,$<,,$(ECO_LOGS)/hold_report.log,HOLD_SPEF=$(ECO_FINAL)/$(TOP).spef HOLD_REPORT=$(ECO_REPORTS)/hold_cells.rpt)
 	@cat $(ECO_REPORTS)/hold_cells.rpt
 
 # ============================================================================

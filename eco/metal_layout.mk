@@ -139,7 +139,7 @@ metal-bench-reset-random: metal-sources
 	$(MAKE) --no-print-directory bench-reset-random TB_DIR=$(METAL_BUILD)/tb-reset $(METAL_TB_FILES)
 
 metal-hold-report: $(METAL_LAYOUT)/3_metal_finish.odb
-	$(call run_layout,flow/hold_report.tcl,$<,,$(METAL_LOGS)/hold_report.log,HOLD_REPORT=$(METAL_REPORTS)/hold_cells.rpt)
+	$(call run_layout,flow/hold_report.tcl,$<,,$(METAL_LOGS)/hold_report.log,HOLD_SPEF=$(METAL_FINAL)/$(TOP).spef HOLD_REPORT=$(METAL_REPORTS)/hold_cells.rpt)
 	@cat $(METAL_REPORTS)/hold_cells.rpt
 
 metal-checks: metal-final-check metal-scan-shift metal-bench-4state metal-bench-reset-random handoff-fred_metal

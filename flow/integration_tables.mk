@@ -49,7 +49,7 @@ HOLD_OUT := build/hold
 define hold_report_of
 	@test -f $(INTEGRATION_BUILD)/$(1) || { echo "hold reports: $(INTEGRATION_BUILD)/$(1) not found"; exit 1; }
 	@mkdir -p $(HOLD_OUT)/$(2)/reports $(HOLD_OUT)/$(2)/logs
-	$(call run_layout,flow/hold_report.tcl,$(INTEGRATION_BUILD)/$(1),,$(HOLD_OUT)/$(2)/logs/hold_report.log,HOLD_REPORT=$(HOLD_OUT)/$(2)/reports/hold_cells.rpt)
+	$(call run_layout,flow/hold_report.tcl,$(INTEGRATION_BUILD)/$(1),,$(HOLD_OUT)/$(2)/logs/hold_report.log,HOLD_SPEF=$(INTEGRATION_BUILD)/$(2)/final/$(TOP).spef HOLD_REPORT=$(HOLD_OUT)/$(2)/reports/hold_cells.rpt)
 endef
 
 integration-hold-reports:
