@@ -11,6 +11,7 @@ import os
 import re
 import sys
 import textwrap
+import tomllib
 
 # Level, sign-off folder, layout folder, scan shift folder
 LEVELS = (
@@ -632,9 +633,9 @@ def hold_units(build):
     shown = [row for row in rows if row[2][-1] >= 10]
     rest = [row for row in rows if row[2][-1] < 10]
     body = [[launch, capture] + [count(value) for value in values] for launch, capture, values in shown]
-    body.append([f"{len(rest)} other pairs", ""] +
+    body.append([f"{len(rest)} other pairs", "any"] +
                 [count(sum(row[2][column] for row in rest)) for column in range(len(columns))])
-    body.append(["total", ""] + [count(value) for value in total])
+    body.append(["total", "all"] + [count(value) for value in total])
     intro = ("The hold cells of fred in RUN are listed below by the unit of the register, macro or port "
              "that launches the path they delay and the unit that captures it, from the same hold report. "
              "Pairs with fewer than 10 cells are summed in one row.")
@@ -741,6 +742,19 @@ def levels(build):
              "Sign-off figures of the three levels", ["Figure"] + NAMES, body)]
 
 
+def frozen_layers(path):
+    """The [frozen] layers of a level's sign-off configuration."""
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Missing(f"{path}: {error}")
+    layers = config.get("frozen", {}).get("layers")
+    if not layers:
+        raise Missing(f"{path}: no [frozen] layers")
+    return layers
+
+
 def metal(build):
     edit = build.figures("fred_metal", "reports/metal_edit.rpt")
     route = build.figures("fred_metal", "reports/eco_route.rpt")
@@ -749,14 +763,17 @@ def metal(build):
     rows = [("Flag flip-flop", "``{}`` on ``{}``".format(*edit.value("flag flop", r"^(\S+) \((\S+)\)$").groups())),
             ("Spares used", check.value("used spares", r"^(\d+) listed").group(1)),
             ("Changed nets", count(edit.number("changed nets"))),
-            ("Nets routed again", count(route.number("changed nets"))),
             ("Held nets", count(route.number("held nets"))),
             ("Nets left unrouted", count(route.number("changed nets left unrouted"))),
-            ("Routing violations", count(route.number("routing violations")))]
-    for item in ("base_layers", "pins", "pin_order", "outline", "clock_tree",
-                 "layer/M8", "layer/M9", "layer/V7", "layer/V8"):
+            ("Routing violations", count(route.number("routing violations"))),
+            ("Dead ends of cut branches", count(route.number("dead ends of cut branches")))]
+    for item in ("base_layers", "pins", "pin_order", "outline", "clock_tree"):
         changes = signoff.item("frozen", item, r"^(\d+) changes$").group(1)
-        rows.append((f"Frozen check, {item.replace('_', ' ').replace('layer/', 'layer ')}", f"{changes} changes"))
+        rows.append((f"Frozen check, {item.replace('_', ' ')}", f"{changes} changes"))
+    layers = frozen_layers("signoff/fred_metal.toml")
+    for layer in layers:
+        signoff.item("frozen", f"layer/{layer}", r"^0 changes$")
+    rows.append(("Frozen check, layers with 0 changes", " ".join(layers)))
     return [("The metal change of fred_metal in RUN gave the figures below, from the reports of its "
              "netlist edit (metal_edit.rpt), route (eco_route.rpt), the routed floorplan check "
              "(floorplan_check_routed.rpt) and the sign-off's frozen check against the final fred_eco "
