@@ -46,3 +46,6 @@ causes-lead2 (fred),global route,59.0,0.0,10.0,,not routed,16510,,release-121-ca
 causes-branch (fred),global route,25.6,0.0,10.0,,not routed,16462,,release-121-causes.rst
 fast-margin (889 ps),routed fred of signoff-121 (flow timer at SS),63.0,0.0,,,,,,fast-margin.rst
 fast-margin (800 ps),routed fred of signoff-121 at 800 ps (flow timer at SS),-23.3,-478.8,,,,,,fast-margin.rst
+signoff-1210 (fred),sign-off at 97c5cb4,37.2,0.0,12.2,0,0,16506,,signoff-1210.rst
+signoff-1210 (fred_eco),sign-off at 97c5cb4,37.2,0.0,9.9,0,0,16566,0,signoff-1210.rst
+signoff-1210 (fred_metal),sign-off at 97c5cb4,37.2,0.0,9.9,0,0,16566,0,signoff-1210.rst

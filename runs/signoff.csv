@@ -6,19 +6,19 @@ fred,bench_random_quads_per_cycle,1.976
 fred,bench_shared_slot_quads_per_cycle,1.057
 fred,bench_window_end_ns,27532.6
 fred,bench_window_start_ns,3361.1
-fred,cell_area_um2,10718.1
+fred,cell_area_um2,10677
 fred,core_area_um2,29960
 fred,die_area_um2,31515.5
 fred,excepted_endpoints,202
 fred,exceptions,11
-fred,hold_slack_ns,0.01012
+fred,hold_slack_ns,0.012204
 fred,max_delays_ns,0.889
 fred,period_ns,0.889
-fred,power_mw,53.8944
-fred,setup_slack_ns,0.069306
+fred,power_mw,53.8116
+fred,setup_slack_ns,0.037222
 fred,synth_cells,57045
 fred,timed_endpoints,76059
-fred,wire_length_um,581432
+fred,wire_length_um,579531
 fred_eco,bench_cycles,35524
 fred_eco,bench_idle_latency_cycles,7
 fred_eco,bench_quads_per_cycle,3.861
@@ -27,19 +27,19 @@ fred_eco,bench_shared_slot_quads_per_cycle,1.057
 fred_eco,bench_throttled_quads_per_cycle,1.998
 fred_eco,bench_window_end_ns,27532.6
 fred_eco,bench_window_start_ns,3361.1
-fred_eco,cell_area_um2,10778.2
+fred_eco,cell_area_um2,10736.4
 fred_eco,core_area_um2,29960
 fred_eco,die_area_um2,31515.5
 fred_eco,excepted_endpoints,202
 fred_eco,exceptions,11
-fred_eco,hold_slack_ns,0.010116
+fred_eco,hold_slack_ns,0.009935
 fred_eco,max_delays_ns,0.889
 fred_eco,period_ns,0.889
-fred_eco,power_mw,54.1358
-fred_eco,setup_slack_ns,0.057287
+fred_eco,power_mw,54.051
+fred_eco,setup_slack_ns,0.037222
 fred_eco,synth_cells,57339
 fred_eco,timed_endpoints,76339
-fred_eco,wire_length_um,587248
+fred_eco,wire_length_um,585360
 fred_metal,bench_cycles,35524
 fred_metal,bench_idle_latency_cycles,7
 fred_metal,bench_quads_per_cycle,3.861
@@ -48,16 +48,16 @@ fred_metal,bench_shared_slot_quads_per_cycle,1.057
 fred_metal,bench_throttled_quads_per_cycle,1.998
 fred_metal,bench_window_end_ns,27532.6
 fred_metal,bench_window_start_ns,3361.1
-fred_metal,cell_area_um2,10778.2
+fred_metal,cell_area_um2,10736.4
 fred_metal,core_area_um2,29960
 fred_metal,die_area_um2,31515.5
 fred_metal,excepted_endpoints,202
 fred_metal,exceptions,11
-fred_metal,hold_slack_ns,0.010116
+fred_metal,hold_slack_ns,0.009934
 fred_metal,max_delays_ns,0.889
 fred_metal,period_ns,0.889
-fred_metal,power_mw,54.1371
-fred_metal,setup_slack_ns,0.057287
+fred_metal,power_mw,54.0516
+fred_metal,setup_slack_ns,0.037222
 fred_metal,synth_cells,56963
 fred_metal,timed_endpoints,76340
-fred_metal,wire_length_um,587533
+fred_metal,wire_length_um,585677
