@@ -20,6 +20,7 @@ LEVELS = (
     ("fred_metal", "signoff-metal", "metal", "metal/scan"),
 )
 NAMES = [level[0] for level in LEVELS]
+GRADE = ("fred_fast", "signoff-fast", "fast", "fast/scan")
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk_core", "clk_fabric")
 MODES = ("func", "scan")
@@ -241,7 +242,11 @@ class Build:
         return os.path.join(self.root, relative)
 
     def level(self, name):
-        return next(level for level in LEVELS if level[0] == name)
+        return next(level for level in LEVELS + (GRADE,) if level[0] == name)
+
+    def grade_signoff(self):
+        return self.cached(("signoff", GRADE[0]),
+                           lambda: SignOff(self.path(f"{GRADE[1]}/report.json"), GRADE[0]))
 
     def figures(self, name, relative):
         return Figures(self.path(f"{self.level(name)[2]}/{relative}"))
@@ -642,6 +647,72 @@ def hold_units(build):
     return [(intro, "Hold cells of fred by launch and capture unit", ["Launch", "Capture"] + columns, body)]
 
 
+def worst_path(paths):
+    """Slack, start and end of the worst path among timing reports."""
+    worst = None
+    for path in paths:
+        blocks = read_text(path).split("Startpoint: ")[1:]
+        if not blocks:
+            raise Missing(f"{path}: no path")
+        for block in blocks:
+            start = block.split()[0]
+            end = match(r"Endpoint: (\S+)", block, f"{path}: endpoint").group(1)
+            slack = float(match(r"(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", block, f"{path}: slack").group(1))
+            if worst is None or slack < worst[0]:
+                worst = (slack, start, end)
+    return worst
+
+
+def grade_figures(build, name, signoff):
+    level = build.level(name)
+    routed = build.figures(name, "reports/floorplan_check_routed.rpt")
+    timing = build.path(f"{level[1]}/timing")
+    setup = worst_path([f"{timing}/func/SS/setup.rpt"])
+    hold = worst_path([f"{timing}/{mode}/{corner}/hold.rpt" for mode in MODES for corner in ("SS", "FF")])
+    if abs(setup[0] - signoff.figure("setup_slack_func_SS_ns")) > 0.0005:
+        raise Missing(f"{timing}/func/SS/setup.rpt: worst path {setup[0]} is not the figure's")
+    if abs(hold[0] - signoff.figure("hold_slack_ns")) > 0.0005:
+        raise Missing(f"{timing}: worst hold path {hold[0]} is not the figure's")
+    counts = build.hold_cells(name)
+    chains = build.scan(name)
+    return {
+        "Period of clk_core": f"{ps(signoff.figure('period_clk_core_ns'))} ps",
+        "Worst setup, func SS": f"{signed_ps(setup[0])} ps",
+        "Setup path, start": f"``{setup[1]}``",
+        "Setup path, end": f"``{setup[2]}``",
+        "Worst hold, both modes, SS and FF": f"{signed_ps(hold[0])} ps",
+        "Hold path, start": f"``{hold[1]}``",
+        "Hold path, end": f"``{hold[2]}``",
+        "Cells placed": count(signoff.figure("placed_cells")),
+        "Cell area": f"{count(round(signoff.figure('cell_area_um2')))} um2",
+        "Utilization, routed": f"{fixed(signoff.figure('utilisation_pct'), 2)}%",
+        "SLVT share, routed": routed.value("SLVT share", r"^([\d.]+ %)").group(1).replace(" ", ""),
+        "Power at TT, workload": f"{fixed(signoff.figure('power_mw'), 2)} mW",
+        "Leakage at TT": f"{fixed(signoff.figure('leakage_power_mw'), 3)} mW",
+        "Clock tree power at TT": f"{fixed(signoff.figure('clock_power_mw'), 2)} mW",
+        "Hold cells (HB)": count(counts["total"]),
+        **{f"Hold cells on {load} pins": count(counts[load]) for load in HOLD_LOADS if load != "unloaded"},
+        "Port-register skew, func": f"{fixed(signoff.figure('port_skew_ns') * 1000, 1)} ps",
+        "Clock-pin slew at TT": f"{fixed(signoff.figure('clock_slew_ps'), 1)} ps",
+        "Static IR drop, worst rail": f"{fixed(signoff.figure('ir_drop_pct'), 2)}%",
+        "Wire length": f"{count(round(signoff.figure('wire_length_um')))} um",
+        "Scan chains": "{} chains, {} to {} flops".format(
+            len(chains["chains"]), min(chain["flops"] for chain in chains["chains"].values()),
+            max(chain["flops"] for chain in chains["chains"].values())),
+    }
+
+
+def grade(build):
+    base = grade_figures(build, "fred", build.signoff["fred"])
+    fast = grade_figures(build, GRADE[0], build.grade_signoff())
+    body = [[figure, base[figure], fast[figure]] for figure in base]
+    return [("The two grades of the block in RUN are compared below. Setup is read at SS in mode func and "
+             "hold at SS and FF in both modes, each with the path that limits it. All figures come from the "
+             "sign-off (report.json and its timing reports) but the SLVT share (floorplan_check_routed.rpt), "
+             "the hold cells (hold_cells.rpt) and the chains (scan_shift.rpt).",
+             "fred and fred_fast", ["Figure", "fred", "fred_fast"], body)]
+
+
 def eco(build):
     place = build.figures("fred_eco", "reports/eco_place.rpt")
     route = build.figures("fred_eco", "reports/eco_route.rpt")
@@ -796,6 +867,7 @@ BLOCKS = {
     "flops": flops,
     "hold": hold,
     "hold-units": hold_units,
+    "grade": grade,
     "eco": eco,
     "levels": levels,
     "metal": metal,
