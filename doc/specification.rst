@@ -661,11 +661,11 @@ comes from the core reset's synchronized flop and from no fabric reset, and
 writes the changed nets and the used spares. No cell is added, removed,
 moved or resized.
 
-Only the nets whose pins change are routed again, with every other wire held
-as a special wire and compared afterwards, so no clock net is routed again.
-The changed nets are routed on M2 to M5. M1 to M7 and the vias between them
-still change, because the nets that lose a pin (the scan enable copy that fed
-the flag flop's D among them) lose their old wires, some of which lay on M6
-and M7. M8, M9 and the vias above M7 keep every shape, and the sign-off holds
-them as frozen layers. The
-figures are in ``runs/metal-change.rst``.
+Only the nets whose pins change are routed, with every other wire held as a
+special wire and compared afterwards, so no clock net is routed again. The
+changed nets keep their wires. A net that lost a pin is cut back from that
+pin to its first junction, another pin or a via above M3, and a stub left
+there keeps the minimum area of its layer. The new connections and the new
+nets lie on M2 and M3, so M1 to M3, V1 and V2 change, and the sign-off holds
+M4 to M9 and V3 to V8 as frozen layers. The figures are in
+``runs/metal-layers.rst`` (release 1.2 is in ``runs/metal-change.rst``).
