@@ -4,24 +4,55 @@
 # ----------------------------------------------------------------------------
 
 TOP        := fred
-BUILD      := build/flow
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# GRADE selects the speed grade and with it the level, its build folder and
+# its sign-off configuration. The grade's clocks and budgets lie in
+# constraints/grades, and a level other than fred has its own settings in
+# flow/levels and a design file written from its grade.
+GRADE ?= fred
+
+ifeq ($(GRADE),fred)
+BUILD           := build/flow
+LEVEL_SETTINGS  :=
+LEVEL_DESIGN    := design.json
+SIGNOFF_DIR     := build/signoff-full
+TIMING_DIR      := build/signoff-timing
+CHECK_REFERENCE :=
+else ifeq ($(GRADE),fred_fast)
+BUILD           := build/fast
+LEVEL_SETTINGS  := flow/levels/fred_fast.tcl
+LEVEL_DESIGN    := $(BUILD)/design.json
+SIGNOFF_DIR     := build/signoff-fast
+TIMING_DIR      := $(BUILD)/signoff-timing
+CHECK_REFERENCE := build/flow/layout/1_floorplan.def
+else
+$(error GRADE is $(GRADE), not fred or fred_fast)
+endif
+
+export FLOW_GRADE := $(GRADE)
+LEVEL_CONFIG := signoff/$(GRADE).toml
+GRADE_FILE   := constraints/grades/$(GRADE).tcl
+
 SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 REPORT_DIR := $(BUILD)/reports
 LOG_DIR    := $(BUILD)/logs
 STAMP_DIR  := $(BUILD)/stamps
 FINAL_DIR  := $(BUILD)/final
-SIGNOFF_DIR := build/signoff-full
 ECO_SIGNOFF_DIR := build/signoff-eco
 
 RTL_FILES  ?= rtl/fred_pkg.sv $(filter-out rtl/fred_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES  := constraints/func.sdc constraints/scan.sdc /opt/signoff/sdc.tcl
-FLOW_BASE  := flow/settings.tcl flow/common.tcl flow/extract.tcl $(FLOW_TRIAL)
+SDC_FILES  := constraints/func.sdc constraints/scan.sdc $(GRADE_FILE) /opt/signoff/sdc.tcl
+FLOW_BASE  := flow/settings.tcl flow/common.tcl flow/extract.tcl $(LEVEL_SETTINGS) $(FLOW_TRIAL)
 
 export FLOW_TRIAL
 
 REFERENCE_LIBS := $(shell tclsh flow/kit_files.tcl slow_libs macro_lib 2>/dev/null)
-THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
+THREADS        := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 include tools/tools.mk
 .DEFAULT_GOAL := all
@@ -80,13 +111,13 @@ $(STAMP_DIR)/finish.sha: $(LAYOUT_DIR)/9_detail_route.odb FORCE
 $(STAMP_DIR)/gds.sha: $(FINAL_DIR)/$(TOP).def FORCE
 	$(call input_hash,$(FINAL_DIR)/$(TOP).def flow/merge_gds.py flow/settings.tcl,$(shell klayout -v 2>/dev/null))
 $(STAMP_DIR)/final_check.sha: $(FINAL_DIR)/$(TOP).def FORCE
-	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/10_finish.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED),$(LAYOUT_VERSION))
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/10_finish.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED) $(CHECK_REFERENCE),$(LAYOUT_VERSION))
 $(STAMP_DIR)/equivalence.sha: $(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 $(STAMP_DIR)/floorplan_check.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/6_detail_place.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED),$(LAYOUT_VERSION))
-$(STAMP_DIR)/early.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.def $(SDC_FILES) $(wildcard signoff/fred*.toml design.json),$(shell signoff --version 2>/dev/null))
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/6_detail_place.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED) $(CHECK_REFERENCE),$(LAYOUT_VERSION))
+$(STAMP_DIR)/early.sha: $(LAYOUT_DIR)/6_detail_place.odb $(LEVEL_DESIGN) FORCE
+	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.def $(SDC_FILES) $(wildcard signoff/fred*.toml design.json) $(LEVEL_DESIGN),$(shell signoff --version 2>/dev/null))
 
 # ============================================================================
 # Synthesis
@@ -229,7 +260,7 @@ signoff-fred_eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def
 
 # Slack and electrical checks alone, for a new layout between whole runs
 signoff-timing: $(FINAL_DIR)/$(TOP).def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-timing \
+	signoff run $(LEVEL_CONFIG) -j $(THREADS) --only slack,electrical --out $(TIMING_DIR) \
 	  > $(LOG_DIR)/signoff_timing.log 2>&1 || { tail -40 $(LOG_DIR)/signoff_timing.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/signoff_timing.log
 
@@ -261,8 +292,8 @@ floorplan-check: $(STAMP_DIR)/floorplan_check.ok
 
 $(STAMP_DIR)/floorplan_check.ok: $(STAMP_DIR)/floorplan_check.sha
 	rm -f $@
-	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/3_scan_swap.odb,,$(LOG_DIR)/floorplan_check_floorplan.log,CHECK_STAGE=floorplan)
-	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/6_detail_place.odb,,$(LOG_DIR)/floorplan_check_placed.log,CHECK_STAGE=placed)
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/3_scan_swap.odb,,$(LOG_DIR)/floorplan_check_floorplan.log,CHECK_STAGE=floorplan CHECK_REFERENCE=$(CHECK_REFERENCE))
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/6_detail_place.odb,,$(LOG_DIR)/floorplan_check_placed.log,CHECK_STAGE=placed CHECK_REFERENCE=$(CHECK_REFERENCE))
 	@cat $(REPORT_DIR)/floorplan_check_placed.rpt
 	cp $< $@
 
@@ -272,7 +303,7 @@ final-check: $(STAMP_DIR)/final_check.ok
 
 $(STAMP_DIR)/final_check.ok: $(STAMP_DIR)/final_check.sha
 	rm -f $@
-	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/10_finish.odb,,$(LOG_DIR)/floorplan_check_routed.log,CHECK_STAGE=routed)
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/10_finish.odb,,$(LOG_DIR)/floorplan_check_routed.log,CHECK_STAGE=routed CHECK_REFERENCE=$(CHECK_REFERENCE))
 	@cat $(REPORT_DIR)/floorplan_check_routed.rpt
 	cp $< $@
 
@@ -281,7 +312,7 @@ early: $(STAMP_DIR)/early.ok
 
 $(STAMP_DIR)/early.ok: $(STAMP_DIR)/early.sha
 	rm -f $@
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(LAYOUT_DIR)/6_detail_place.def --out $(BUILD)/early \
+	signoff run $(LEVEL_CONFIG) -j $(THREADS) --early $(LAYOUT_DIR)/6_detail_place.def --out $(BUILD)/early \
 	  > $(LOG_DIR)/early.log 2>&1 || { tail -30 $(LOG_DIR)/early.log; exit 1; }
 	@tail -3 $(LOG_DIR)/early.log
 	cp $< $@

@@ -3,7 +3,16 @@
 # Scan shift and capture constraints of fred
 # ----------------------------------------------------------------------------
 
-# Times in ps, capacitances in fF, as in the kit's Liberty.
+# Times in ps, capacitances in fF, as in the kit's Liberty. The clocks and
+# port budgets of this mode are the same in every speed grade, and only the
+# reset bound follows the grade's core period.
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+set speed_grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? $::env(FLOW_GRADE) : "fred"}]
+source constraints/grades/$speed_grade.tcl
 
 # ============================================================================
 # Clocks
@@ -98,5 +107,5 @@ set_output_delay {*}$core -min 0   $scan_outputs
 # synchronizer of their own clock, so they are bounded as in the functional
 # mode and hold is not checked.
 set reset_inputs [get_ports {rst_core_n rst_fabric_n}]
-set_max_delay 889 -ignore_clock_latency -from $reset_inputs
+set_max_delay $grade_reset_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -13,6 +13,18 @@ set flow_modes   {func constraints/func.sdc scan constraints/scan.sdc}
 set untimed_ports {rst_core_n rst_fabric_n scan_in*}
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# FLOW_GRADE names the grade, fred where it is not set. Its file in
+# constraints/grades holds the clocks and budgets that the constraints read,
+# and a grade other than fred has a file of its own settings in flow/levels,
+# read at the end.
+set flow_grade [expr {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" ? $::env(FLOW_GRADE) : "fred"}]
+set flow_root  [file dirname [file dirname [file normalize [info script]]]]
+source [file join $flow_root constraints grades $flow_grade.tcl]
+
+# ============================================================================
 # Kit
 # ============================================================================
 
@@ -232,8 +244,12 @@ set gds_layer_tech     $platform_dir/KLayout/asap7.lyt
 set gds_allow_empty    {fakeregfile_.*}
 
 # ============================================================================
-# Trials
+# Level and trials
 # ============================================================================
+
+if {$flow_grade ne "fred"} {
+  source [file join $flow_root flow levels $flow_grade.tcl]
+}
 
 # A trial run names a file of changed settings in FLOW_TRIAL, kept in its own
 # build folder.

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# fred_fast.tcl
+# Clocks and budgets of the 1.25 GHz grade
+# ----------------------------------------------------------------------------
+
+# Times in ps. The constraints of both modes read these values, and so do
+# the flow settings and the level's design file.
+
+# ============================================================================
+# Clocks, mode func
+# ============================================================================
+
+set grade_core_period               800
+set grade_core_setup_uncertainty    24
+set grade_fabric_period             1667
+set grade_fabric_setup_uncertainty  50.0
+set grade_hold_uncertainty          8.0
+
+# ============================================================================
+# Port budgets, mode func
+# ============================================================================
+
+# Ingress and tickets keep their share of the period (40.5% and 45%). The
+# egress and credit budgets stay at 580 ps, because most of them is the
+# flight to the adapters across the die, which does not shrink with the
+# clock.
+set grade_ingress_input             324
+set grade_ingress_output            360
+set grade_ticket_input              360
+set grade_ticket_output             360
+set grade_egress_input              580
+set grade_egress_output             580
+set grade_ahb_input                 830
+set grade_ahb_output                830
+
+# ============================================================================
+# Bounds
+# ============================================================================
+
+# Clock-domain crossings and reset pins are bounded to one core period.
+set grade_crossing_bound            800
+set grade_reset_bound               800
