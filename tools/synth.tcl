@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # synth.tcl
-# Synthesis of fred with gatesyn
+# Synthesis of fred with gatesyn, at the speed grade
 # ----------------------------------------------------------------------------
 
 # Run from the project root: gatesyn tools/synth.tcl OUT_DIR SOURCES..
@@ -36,6 +36,16 @@ set_design_rules -same_polarity
 
 read_rtl -top $design_top {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# gatesyn takes an SDC command that fails as a warning (SDC-002), so the
+# clocks are held to the grade of FLOW_GRADE before the build.
+foreach {clock period} [list clk_core $grade_core_period clk_fabric $grade_fabric_period] {
+  if {[catch {get_property [get_clocks $clock] period} read] || abs($read - $period) > 1e-6} {
+    puts stderr "synthesis: clock $clock is not at the $period ps of grade $flow_grade ($read)"
+    exit 1
+  }
+}
+puts "synthesis: grade $flow_grade, clk_core $grade_core_period ps, effort $synth_effort"
 
 # ============================================================================
 # Build
