@@ -116,7 +116,15 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 figure "utilization (${stage})" [format "%.2f %%" [expr {100 * $utilization}]]
-if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_margin} {
+
+# A level that keeps the outline of fred (utilization_ceiling in its
+# settings) has its utilization as an outcome, held to the ceiling.
+set keeps_outline [info exists utilization_ceiling]
+if {$stage eq "floorplan" && $keeps_outline} {
+  if {$utilization > $utilization_ceiling} {
+    fault utilization [format "%.2f %% at floorplan, at most %.0f %%" [expr {100 * $utilization}] [expr {100 * $utilization_ceiling}]]
+  }
+} elseif {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_margin} {
   fault utilization [format "%.2f %% at floorplan, target %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 }
 if {$cells == 0} {
@@ -197,6 +205,88 @@ dict for {dest inst} $boards {
     if {[$box yMax] > [[[dict get $staging $dest,$pair,lo] getBBox] yMin]} {
       fault macro "$name is not south of the staging macros of destination $dest"
     }
+  }
+}
+
+# ============================================================================
+# Outline and macros of fred
+# ============================================================================
+
+# Such a level names the floorplan DEF of fred in CHECK_REFERENCE. Its die,
+# its rows and the place and orientation of every macro must be those of
+# fred.
+set def_orients {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
+
+proc read_reference {path} {
+  set handle [open $path]
+  set units 0
+  set die {}
+  set rows {}
+  set macros {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units]} continue
+    if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> lx ly ux uy]} {
+      set die [list $lx $ly $ux $uy]
+    } elseif {[regexp {^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)} $line -> x y count step]} {
+      lappend rows [list $x $y [expr {$x + $count * $step}]]
+    } elseif {[string first $::macro_master $line] >= 0
+              && [regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient]
+              && $master eq $::macro_master} {
+      dict set macros [plain $name] [list $x $y [dict get $::def_orients $orient]]
+    }
+  }
+  close $handle
+  if {$units == 0 || ![llength $die] || ![llength $rows]} {
+    error "no units, die area or rows in $path"
+  }
+  list $units $die $rows $macros
+}
+
+if {$keeps_outline} {
+  set reference [expr {[info exists ::env(CHECK_REFERENCE)] ? $::env(CHECK_REFERENCE) : ""}]
+  if {$reference eq ""} {
+    fault reference "the settings keep the outline of fred, and CHECK_REFERENCE names no DEF of it"
+  } elseif {[catch {read_reference $reference} found]} {
+    fault reference "reference floorplan: $found"
+  } else {
+    lassign $found units fred_die fred_rows fred_macros
+    set scale [expr {double($dbu) / $units}]
+    proc scaled {values} { lmap value $values { expr {round($value * $::scale)} } }
+
+    set die_here [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    if {$die_here ne [scaled $fred_die]} {
+      fault outline "die $die_here, fred has [scaled $fred_die] (dbu)"
+    }
+    set rows_here [lmap row [$block getRows] {
+      set box [$row getBBox]
+      list [$box xMin] [$box yMin] [$box xMax]
+    }]
+    set rows_fred [lmap row $fred_rows { scaled $row }]
+    if {[lsort $rows_here] ne [lsort $rows_fred]} {
+      fault outline "[llength $rows_here] rows differ from the [llength $rows_fred] rows of fred"
+    }
+
+    set moved 0
+    set seen 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $macro_master} continue
+      set name [plain [$inst getName]]
+      incr seen
+      if {![dict exists $fred_macros $name]} {
+        fault macro "$name is no macro of fred"
+        continue
+      }
+      lassign [dict get $fred_macros $name] x y orient
+      lassign [$inst getLocation] here_x here_y
+      if {[list $here_x $here_y] ne [scaled [list $x $y]] || [$inst getOrient] ne $orient} {
+        incr moved
+        fault macro "$name at ($here_x $here_y) [$inst getOrient], in fred at ([scaled [list $x $y]]) $orient"
+      }
+    }
+    if {$seen != [dict size $fred_macros]} {
+      fault macro "$seen macros here, [dict size $fred_macros] in fred"
+    }
+    figure "against fred" "die, [llength $rows_here] rows and [expr {$seen - $moved}] of [dict size $fred_macros] macros the same"
   }
 }
 
