@@ -5,7 +5,8 @@
 
 # The kit's view of the 128x64 macro charges 1.345 pJ on every clock edge of
 # each clock pin, about 7.7 mW a macro at 1.125 GHz. The specification sets
-# the macro's power for IR analysis at 1.5 mW, which the limits add to each
+# the macro's power for IR analysis at 1.5 mW at 1.125 GHz, scaled with the
+# clock to 1.67 mW for fred_fast, which each level's limits add to each
 # instance, so the sign-off reads a copy of the view without internal power
 # and with every timing table unchanged. Usage: tclsh macro_power_view.tcl IN OUT
 

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# fast.mk
+# Level fred_fast, the 1.25 GHz grade of the frozen RTL
+# ----------------------------------------------------------------------------
+
+# Each target runs make again with GRADE=fred_fast, which builds into
+# build/fast with the grade's constraints and settings. fred's own targets
+# are not touched.
+FAST            := $(MAKE) --no-print-directory GRADE=fred_fast
+FRED_FLOORPLAN  := build/flow/layout/1_floorplan.odb
+FRED_FINAL_DEF  := build/flow/final/$(TOP).def
+FAST_THREADS    := $(shell FLOW_GRADE=fred_fast tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
+
+.PHONY: fast-synth fast-floorplan fast-place fast-tree fast-global-route fast-route fast-final fast-gds \
+        fast-equivalence fast-timing fast-design early-fast fast-floorplan-check fast-final-check \
+        fast-floorplan-check-fault function-fast signoff-fred_fast ci-fast
+
+# ============================================================================
+# Design file
+# ============================================================================
+
+# The level's design file is fred's with the clocks of its grade, so that
+# the bench's workload, and the power taken from it, run at the grade's
+# period.
+ifneq ($(GRADE),fred)
+$(LEVEL_DESIGN): design.json flow/grade_design.py flow/kit_files.tcl flow/settings.tcl $(GRADE_FILE) $(LEVEL_SETTINGS)
+	python3 flow/grade_design.py --base design.json --grade $(GRADE) --output $@
+endif
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+fast-synth fast-floorplan fast-place fast-tree fast-global-route fast-route fast-final fast-gds fast-equivalence:
+	$(FAST) $(patsubst fast-%,%,$@)
+
+fast-timing:
+	$(FAST) signoff-timing
+
+fast-design:
+	$(FAST) build/fast/design.json
+
+early-fast: $(MACRO_VIEW)
+	$(FAST) early
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# The floorplan check holds the level to the outline and macros of fred's
+# floorplan, so that one is built first.
+fast-floorplan-check: $(FRED_FLOORPLAN)
+	$(FAST) floorplan-check
+
+fast-final-check: $(FRED_FLOORPLAN)
+	$(FAST) final-check
+
+# Lock, design file and bench, the bench at the grade's clock
+function-fast: $(MACRO_VIEW)
+	$(FAST) function-level
+
+# One make call for the steps that CI runs, so that they share one build of
+# the level
+ci-fast: $(FRED_FLOORPLAN) $(MACRO_VIEW)
+	$(FAST) function-level floorplan-check equivalence early
+
+# Each broken input must fail the level's floorplan check: fred's floorplan
+# with one scoreboard macro moved, a utilization ceiling under the level's,
+# and no floorplan of fred named at all.
+FAST_FAULT    := build/fast/fault
+FAST_SWAPPED  := build/fast/layout/3_scan_swap.odb
+FRED_PLAN_DEF := $(FRED_FLOORPLAN:.odb=.def)
+
+fast-floorplan-check-fault: $(FRED_FLOORPLAN)
+	$(FAST) $(FAST_SWAPPED)
+	@mkdir -p $(FAST_FAULT)
+	sed -E '0,/(u_board\.u_ram\.u_macro fakeregfile_128x64 \+ [A-Z]+ \( )([0-9]+)/s//\10/' $(FRED_PLAN_DEF) > $(FAST_FAULT)/moved.def
+	@if cmp -s $(FRED_PLAN_DEF) $(FAST_FAULT)/moved.def; then echo "no macro was moved in the broken floorplan"; exit 1; fi
+	echo 'set utilization_ceiling 0.50' > $(FAST_FAULT)/ceiling.tcl
+	@if $(FAST) run-reference-check DATABASE=$(FAST_SWAPPED) REFERENCE=$(FAST_FAULT)/moved.def; then \
+	  echo "floorplan check passed a moved macro"; exit 1; fi
+	@if $(FAST) run-reference-check DATABASE=$(FAST_SWAPPED) REFERENCE=$(FRED_PLAN_DEF) TRIAL=$(FAST_FAULT)/ceiling.tcl; then \
+	  echo "floorplan check passed a utilization over the ceiling"; exit 1; fi
+	@if $(FAST) run-reference-check DATABASE=$(FAST_SWAPPED) REFERENCE=; then \
+	  echo "floorplan check passed without the floorplan of fred"; exit 1; fi
+	@echo "floorplan check of fred_fast failed on every broken input, as it must"
+
+ifneq ($(GRADE),fred)
+.PHONY: function-level run-reference-check
+
+run-reference-check:
+	$(call run_layout,checks/floorplan_check.tcl,$(DATABASE),,$(LOG_DIR)/reference_check_fault.log,CHECK_STAGE=floorplan CHECK_REFERENCE=$(REFERENCE) FLOW_REPORTS=$(BUILD)/fault FLOW_TRIAL=$(TRIAL))
+	@tail -n 1 $(LOG_DIR)/reference_check_fault.log
+
+function-level: $(LEVEL_DESIGN)
+	@mkdir -p build
+	signoff run $(LEVEL_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff-function-$(GRADE) > build/signoff-function-$(GRADE).log 2>&1 \
+	  || { tail -30 build/signoff-function-$(GRADE).log; exit 1; }
+	@tail -8 build/signoff-function-$(GRADE).log
+endif
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off of the level, then the project's own checks on it. Its
+# frozen start is the routed fred.
+FAST_SIGNOFF_CHECKS := final-check hold-report
+
+signoff-fred_fast: $(FRED_FINAL_DEF) $(FRED_FLOORPLAN) $(MACRO_VIEW)
+	$(FAST) build/fast/design.json build/fast/final/$(TOP).gds build/fast/final/$(TOP).def
+	@mkdir -p build/fast/logs
+	@status=0; \
+	signoff run signoff/fred_fast.toml -j $(FAST_THREADS) --record --out build/signoff-fast > build/fast/logs/signoff.log 2>&1 || status=1; \
+	tail -n 60 build/fast/logs/signoff.log; \
+	for check in $(FAST_SIGNOFF_CHECKS); do \
+	  $(FAST) $$check || status=1; \
+	done; \
+	exit $$status
