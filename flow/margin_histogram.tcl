@@ -11,25 +11,41 @@ set ceiling $::env(MARGIN_CEILING)
 set bin     10
 
 # ============================================================================
-# Routed layout
+# Layout
 # ============================================================================
 
 foreach lib [kit_libraries $corner] {
   read_liberty $lib
 }
 read_liberty $macro_lib
-read_lef $tech_lef
-foreach lef [concat $cell_lefs [list $macro_lef]] {
-  read_lef $lef
-}
-read_def $::env(MARGIN_DEF)
 
-# The wires are read before the constraints, so that the port budgets take
-# their reference register on them, and again after, for the loads.
-read_spef $::env(MARGIN_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(MARGIN_SDC)
-read_spef $::env(MARGIN_SPEF)
+# A routed layout comes as DEF with its extracted wires (MARGIN_DEF and
+# MARGIN_SPEF), an earlier stage as its database with the estimate named
+# in MARGIN_WIRES. Either way the wires are read before the constraints, so
+# that the port budgets take their reference register on them, and again
+# after, for the loads.
+if {[info exists ::env(MARGIN_DB)] && $::env(MARGIN_DB) ne ""} {
+  read_db $::env(MARGIN_DB)
+  source $rc_script
+  set layout     $::env(MARGIN_DB)
+  set parasitics "estimate $::env(MARGIN_WIRES)"
+  estimate_parasitics $::env(MARGIN_WIRES)
+  set ::clock_tree_built 1
+  read_sdc $::env(MARGIN_SDC)
+  estimate_parasitics $::env(MARGIN_WIRES)
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs [list $macro_lef]] {
+    read_lef $lef
+  }
+  read_def $::env(MARGIN_DEF)
+  set layout     $::env(MARGIN_DEF)
+  set parasitics $::env(MARGIN_SPEF)
+  read_spef $::env(MARGIN_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(MARGIN_SDC)
+  read_spef $::env(MARGIN_SPEF)
+}
 
 # ============================================================================
 # Structures
@@ -271,9 +287,9 @@ set all_worst [tcl::mathfunc::min {*}[lmap group $groups {
 
 puts $report "Setup endpoints under +$ceiling ps at $corner"
 puts $report ""
-puts $report "layout       $::env(MARGIN_DEF)"
-puts $report "parasitics   $::env(MARGIN_SPEF)"
-puts $report "constraints  $::env(MARGIN_SDC)"
+puts $report "layout       $layout"
+puts $report "parasitics   $parasitics"
+puts $report "constraints  $::env(MARGIN_SDC), grade $flow_grade"
 foreach clock [all_clocks] {
   puts $report [format "%-12s %.0f ps, propagated %s, mean arrival %s ps" [get_name $clock] \
     [get_property $clock period] [get_property $clock is_propagated] [number %.1f [mean_arrival $clock]]]
