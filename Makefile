@@ -318,6 +318,18 @@ $(STAMP_DIR)/early.ok: $(STAMP_DIR)/early.sha
 	cp $< $@
 
 
+# The same on the layout after global route, whose repair has sized and
+# buffered the paths
+.PHONY: early-route
+
+$(LAYOUT_DIR)/8_global_route.def: $(LAYOUT_DIR)/8_global_route.odb
+	$(call run_layout,flow/write_def.tcl,$<,$@,$(LOG_DIR)/8_global_route_def.log)
+
+early-route: $(LAYOUT_DIR)/8_global_route.def $(LEVEL_DESIGN) $(MACRO_VIEW)
+	signoff run $(LEVEL_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/early-route \
+	  > $(LOG_DIR)/early_route.log 2>&1 || { tail -30 $(LOG_DIR)/early_route.log; exit 1; }
+	@tail -3 $(LOG_DIR)/early_route.log
+
 # fred_eco is not placed in CI, so its early sign-off reads the synthesized
 # netlist of the patched RTL.
 early-eco: $(ECO_BUILD)/stamps/early.ok

@@ -12,7 +12,7 @@ FRED_FINAL_DEF  := build/flow/final/$(TOP).def
 FAST_THREADS    := $(shell FLOW_GRADE=fred_fast tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 .PHONY: fast-synth fast-floorplan fast-place fast-tree fast-global-route fast-route fast-final fast-gds \
-        fast-equivalence fast-timing fast-design early-fast fast-floorplan-check fast-final-check \
+        fast-equivalence fast-timing fast-design early-fast early-route-fast fast-floorplan-check fast-final-check \
         fast-floorplan-check-fault function-fast signoff-fred_fast ci-fast
 
 # ============================================================================
@@ -42,6 +42,9 @@ fast-design:
 
 early-fast: $(MACRO_VIEW)
 	$(FAST) early
+
+early-route-fast: $(MACRO_VIEW)
+	$(FAST) early-route
 
 # ============================================================================
 # Checks
