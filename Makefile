@@ -259,7 +259,7 @@ signoff-fred_eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def
 	exit $$status
 
 # Slack and electrical checks alone, for a new layout between whole runs
-signoff-timing: $(FINAL_DIR)/$(TOP).def
+signoff-timing: $(FINAL_DIR)/$(TOP).def $(LEVEL_DESIGN)
 	signoff run $(LEVEL_CONFIG) -j $(THREADS) --only slack,electrical --out $(TIMING_DIR) \
 	  > $(LOG_DIR)/signoff_timing.log 2>&1 || { tail -40 $(LOG_DIR)/signoff_timing.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/signoff_timing.log
