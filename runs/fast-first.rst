@@ -248,9 +248,29 @@ cell, and a hold cell behind the gate take 116 ps (flow's report):
         1    0.7   27.7   77.5  988.6 v hold8709/Y (HB4xp67_ASAP7_75t_L)
 
 The worst hold path at FF is a scan hop between two spare flops
-(``spare_c01_flop0`` to ``spare_c01_flop1``). The bench runs of the design
-file at 0.800 ns passed (``make function-fast``): 3.861 quads per cycle and
-an idle latency of 7 cycles, as ``fred``.
+(``spare_c01_flop0`` to ``spare_c01_flop1``).
+
+The sign-off's frozen and clock checks were then run on the same routed
+layout by hand, ``signoff run signoff/fred_fast.toml --only frozen,clocks
+-j 4 --out build/fast/signoff-frozen`` (16 min). Both passed, with the
+figures below.
+
+.. table:: Frozen and clock checks of the routed fred_fast
+
+   =================================== ===================================
+   Item                                Reading
+   =================================== ===================================
+   Pins, pin order, outline            0 changes against the routed ``fred``
+   Port-register skew, func, clk_core  10.2 ps at SS (limit 40 ps), 6.8 at TT,
+                                       8.6 at FF
+   Port-register skew, scan, clk_core  18.2 ps at SS (limit 500 ps)
+   Clock-pin slew at TT                42.1 ps (limit 60 ps)
+   Clock skew, latency                 29.9 ps, 264 ps
+   =================================== ===================================
+
+The bench runs of the design file at 0.800 ns passed (``make
+function-fast``): 3.861 quads per cycle and an idle latency of 7 cycles, as
+``fred``.
 
 7 What fails and the next lever
 ===============================
@@ -267,16 +287,16 @@ of the same input.
 
 The next step is the whole sign-off of the level (``make
 signoff-fred_fast``), which judges what this run did not: power at the
-grade's clock and IR drop at 1.67 mW a macro, clock-pin slew and
-port-register skew, the frozen outline, pins and pin order, DRC, LVS and
-the rest.
+grade's clock and IR drop at 1.67 mW a macro, DRC, LVS, the gate-level
+simulations, equivalence of the routed netlist and the rest.
 
 8 Not covered
 =============
 
-* The whole sign-off of ``fred_fast`` was not run, nor its GDS, hand-off
-  views or scan shift. The frozen, clocks, power and IR checks have not
-  judged the level.
+* The whole sign-off of ``fred_fast`` was not run, nor its hand-off views
+  or scan shift. Of the sign-off's layout checks only slack, electrical,
+  frozen and clocks judged the routed level. Its GDS was merged
+  (``make fast-gds``) but no deck has read it.
 * The sign-off's slack check was run on the routed layout only, not at
   global route, and only for ``fred_fast``. The ``fred`` columns of section
   5 for this run are the flow's timer, not the sign-off's.
