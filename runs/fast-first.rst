@@ -268,6 +268,28 @@ figures below.
    Clock skew, latency                 29.9 ps, 264 ps
    =================================== ===================================
 
+The power and IR checks were run last, also by hand, ``signoff run
+signoff/fred_fast.toml --only power,ir -j 4 --out build/fast/signoff-power``
+(10 min). Both passed. The power check found the workload running clk_core
+at 0.8 ns, the period that mode func signs off. Its figures are listed
+below beside those of ``fred`` in release 1.2 (run signoff-120, which is
+not the ``fred`` layout of this run).
+
+.. table:: Power at TT on the workload and static IR drop
+
+   ========================== ============ ===================
+   Figure                     fred_fast    fred, signoff-120
+   ========================== ============ ===================
+   Power, total               59.38 mW     53.89 mW
+   of it leakage              2.756 mW     2.738 mW
+   of it clock tree           6.70 mW      6.24 mW
+   of it macros               36.27 mW
+   IR drop, VDD and VSS       0.96%, 0.95% 1.03%
+   ========================== ============ ===================
+
+The total rises 10.2% with the clock, against the plan's estimate of about
+11%, and leakage rises 0.7%.
+
 The bench runs of the design file at 0.800 ns passed (``make
 function-fast``): 3.861 quads per cycle and an idle latency of 7 cycles, as
 ``fred``.
@@ -287,20 +309,22 @@ of the same input.
 
 The next step is the whole sign-off of the level (``make
 signoff-fred_fast``), which judges what this run did not: power at the
-grade's clock and IR drop at 1.67 mW a macro, DRC, LVS, the gate-level
-simulations, equivalence of the routed netlist and the rest.
+DRC, LVS, the gate-level simulations, equivalence of the routed netlist,
+the corners and the rest, on one run of all checks.
 
 8 Not covered
 =============
 
 * The whole sign-off of ``fred_fast`` was not run, nor its hand-off views
   or scan shift. Of the sign-off's layout checks only slack, electrical,
-  frozen and clocks judged the routed level. Its GDS was merged
+  frozen, clocks, power and IR judged the routed level, each in a run of
+  its own. Its GDS was merged
   (``make fast-gds``) but no deck has read it.
 * The sign-off's slack check was run on the routed layout only, not at
   global route, and only for ``fred_fast``. The ``fred`` columns of section
   5 for this run are the flow's timer, not the sign-off's.
-* Power and leakage at TT against ``fred`` were not estimated.
+* Power was compared with the ``fred`` of release 1.2, not with the
+  ``fred`` built in this run.
 * ``make ci`` was not run whole. Its ``fred_fast`` steps ran one by one as
   listed in section 1.1, and ``make ci-fast`` as one call was not timed.
 * Each endpoint counts with its worst path, as in run fast-margin.
