@@ -222,37 +222,70 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.sha
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of each level, then the project's own checks on each,
-# to which other makefiles may add. Both levels start from the routed fred
-# layout and run side by side; every check runs, and any failure fails the
+# The whole sign-off of each level, then the project's own checks on it, to
+# which other makefiles may add. Every check runs, and any failure fails the
 # target.
 SIGNOFF_CHECKS     += final-check scan-shift bench-4state handoff-fred hold-report
 ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4state eco-bench-reset-random retention-check \
                       handoff-fred_eco eco-hold-report
 
-.PHONY: signoff-fred signoff-fred_eco
+.PHONY: signoff-fred signoff-fred_eco signoff-run-fred signoff-run-fred_eco signoff-checks-fred signoff-checks-fred_eco \
+        signoff-lane-fred signoff-lane-fred_eco signoff-inputs
 
-signoff: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
+# The four runs go in two lanes, so that no more than two run at once: fred
+# then fred_fast, whose frozen start is the routed fred, and fred_eco then
+# fred_metal, which is made from the routed fred_eco. The second run of a
+# lane starts as soon as the first has ended, beside the first level's
+# checks, and its own checks follow both. Every layout is made before the
+# lanes start, so that no two makes build the same file.
+signoff: signoff-inputs
+	$(MAKE) --no-print-directory -j 2 signoff-lane-fred signoff-lane-fred_eco
+
+signoff-inputs: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def \
+                $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).def $(METAL_SYNTH)/$(TOP).v eco-sources metal-sources \
+                fast-layout $(FRED_ABSTRACT)
+
+signoff-lane-fred signoff-lane-fred_eco: signoff-lane-%:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-fred signoff-fred_eco || status=1; \
-	$(MAKE) --no-print-directory signoff-fred_metal || status=1; \
+	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-checks-$* signoff-run-$(SIGNOFF_FOLLOWS_$*) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-$(SIGNOFF_FOLLOWS_$*) || status=1; \
 	exit $$status
 
+SIGNOFF_FOLLOWS_fred     := fred_fast
+SIGNOFF_FOLLOWS_fred_eco := fred_metal
+
 signoff-fred: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
+signoff-fred_eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def
+signoff-fred signoff-fred_eco: signoff-%:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-$* || status=1; \
+	exit $$status
+
+signoff-run-fred:
 	@mkdir -p $(LOG_DIR)
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(LOG_DIR)/signoff.log; \
+	exit $$status
+
+signoff-checks-fred:
+	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-signoff-fred_eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def
+signoff-run-fred_eco:
 	@mkdir -p $(ECO_LOGS)
 	@status=0; \
 	signoff run signoff/fred_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_DIR) > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(ECO_LOGS)/signoff.log; \
+	exit $$status
+
+signoff-checks-fred_eco:
+	@status=0; \
 	for check in $(ECO_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -148,7 +148,7 @@ metal-checks: metal-final-check metal-scan-shift metal-bench-4state metal-bench-
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff-fred_metal
+.PHONY: signoff-fred_metal signoff-run-fred_metal signoff-checks-fred_metal
 
 # The project's own checks of the level follow the sign-off's, the
 # equivalence job with the edit's register pairs among them.
@@ -156,10 +156,20 @@ METAL_SIGNOFF_CHECKS += metal-equivalence metal-final-check metal-scan-shift met
                         metal-bench-reset-random handoff-fred_metal metal-hold-report
 
 signoff-fred_metal: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).def $(METAL_SYNTH)/$(TOP).v metal-sources
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-fred_metal || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-fred_metal || status=1; \
+	exit $$status
+
+signoff-run-fred_metal:
 	@mkdir -p $(METAL_LOGS)
 	@status=0; \
 	signoff run signoff/fred_metal.toml -j $(THREADS) --record --out $(METAL_SIGNOFF_DIR) > $(METAL_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(METAL_LOGS)/signoff.log; \
+	exit $$status
+
+signoff-checks-fred_metal:
+	@status=0; \
 	for check in $(METAL_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

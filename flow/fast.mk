@@ -104,20 +104,87 @@ function-level: $(LEVEL_DESIGN)
 endif
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views are made under the level's grade, from its routed database and
+# the timing of its sign-off. The abstract must match fred's in size and
+# pins, since the grade is a drop-in for fred.
+FRED_ABSTRACT := build/handoff/fred/$(TOP).lef
+FAST_ABSTRACT := build/handoff/fred_fast/$(TOP).lef
+
+.PHONY: handoff-fred_fast fast-abstract-match fast-abstract-match-fault
+
+ifeq ($(GRADE),fred)
+handoff-fred_fast:
+	$(FAST) handoff-fred_fast
+	$(MAKE) --no-print-directory fast-abstract-match
+
+fast-abstract-match: $(FRED_ABSTRACT)
+	python3 flow/abstract_match.py $(FRED_ABSTRACT) $(FAST_ABSTRACT)
+
+# A copy of the level's abstract with one pin moved by a track and one with
+# a lower outline must both fail.
+fast-abstract-match-fault: $(FRED_ABSTRACT)
+	@mkdir -p $(FAST_FAULT)
+	awk '/^  PIN /{pin++} pin == 1 && $$1 == "RECT" && !moved {$$3 += 0.144; $$5 += 0.144; moved = 1} {print}' \
+	  $(FAST_ABSTRACT) > $(FAST_FAULT)/moved_pin.lef
+	sed -E 's/^(  SIZE [0-9.]+ BY )[0-9.]+/\1100.0/' $(FAST_ABSTRACT) > $(FAST_FAULT)/low.lef
+	@for case in moved_pin low; do \
+	  if python3 flow/abstract_match.py $(FRED_ABSTRACT) $(FAST_FAULT)/$$case.lef > $(FAST_FAULT)/$$case.log; then \
+	    echo "abstract match passed $$case.lef"; exit 1; fi; \
+	  grep -m 1 -E 'differs|size' $(FAST_FAULT)/$$case.log; \
+	done
+	@echo "abstract match failed on both broken abstracts, as it must"
+else
+fred_fast_FACTS ?= $(SIGNOFF_DIR)/timing/$(HANDOFF_MAIN_MODE)
+$(eval $(call handoff_level,fred_fast,$(LAYOUT_DIR)/10_finish.odb,$(FINAL_DIR)/$(TOP)))
+endif
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole sign-off of the level, then the project's own checks on it. Its
 # frozen start is the routed fred.
-FAST_SIGNOFF_CHECKS := final-check hold-report
+FAST_SIGNOFF_CHECKS := fast-routed-check fast-scan-shift fast-bench-4state fast-hold-report handoff-fred_fast
 
-signoff-fred_fast: $(FRED_FINAL_DEF) $(FRED_FLOORPLAN) $(MACRO_VIEW)
+.PHONY: fast-layout fast-routed-check fast-scan-shift fast-bench-4state fast-hold-report signoff-run-fred_fast signoff-checks-fred_fast
+
+fast-layout: $(FRED_FINAL_DEF) $(FRED_FLOORPLAN)
 	$(FAST) build/fast/design.json build/fast/final/$(TOP).gds build/fast/final/$(TOP).def
+
+# The routed check of the level, fred's floorplan being made already
+fast-routed-check:
+	$(FAST) final-check
+
+fast-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/fast/final/$(TOP).v SCAN_DIR=build/fast/scan
+
+# The bench's clock is read from the level's design file.
+fast-bench-4state: fast-design
+	$(MAKE) --no-print-directory bench-4state TB_DIR=build/fast/tb \
+	  TB_PERIOD_NS=$$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))' build/fast/design.json)
+
+fast-hold-report:
+	$(FAST) hold-report
+
+signoff-run-fred_fast:
 	@mkdir -p build/fast/logs
 	@status=0; \
-	signoff run signoff/fred_fast.toml -j $(FAST_THREADS) --record --out build/signoff-fast > build/fast/logs/signoff.log 2>&1 || status=1; \
+	signoff run signoff/fred_fast.toml -j $(THREADS) --record --out build/signoff-fast > build/fast/logs/signoff.log 2>&1 || status=1; \
 	tail -n 60 build/fast/logs/signoff.log; \
+	exit $$status
+
+signoff-checks-fred_fast:
+	@status=0; \
 	for check in $(FAST_SIGNOFF_CHECKS); do \
-	  $(FAST) $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	exit $$status
+
+signoff-fred_fast: fast-layout $(MACRO_VIEW)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-fred_fast || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-fred_fast || status=1; \
 	exit $$status

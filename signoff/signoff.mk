@@ -17,7 +17,7 @@ MACRO_VIEW    := build/views/fakeregfile_128x64.lib
 $(MACRO_VIEW): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib signoff/macro_power_view.tcl
 	tclsh signoff/macro_power_view.tcl $< $@
 
-signoff signoff-fred signoff-fred_eco signoff-fred_metal signoff-timing $(STAMP_DIR)/early.ok: $(MACRO_VIEW)
+signoff-inputs signoff-fred signoff-fred_eco signoff-fred_metal signoff-fred_fast signoff-timing $(STAMP_DIR)/early.ok: $(MACRO_VIEW)
 
 # Lock, bench, coverage and mutants need only the sources, so CI runs them on
 # every landing; the layout checks run in make signoff.
