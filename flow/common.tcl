@@ -67,7 +67,11 @@ proc open_scenes {tree_built} {
 # that the choice rests on the same wires as the timing that follows.
 proc read_scene_constraints {} {
   foreach {mode sdc} $::flow_modes {
-    read_sdc -mode $mode $sdc
+    if {$::clock_tree_built && $::port_reference eq "signoff"} {
+      read_sdc_at_signoff_reference $mode $sdc
+    } else {
+      read_sdc -mode $mode $sdc
+    }
   }
 }
 
@@ -92,6 +96,94 @@ proc extract_wires {def spef} {
   if {$::clock_tree_built} {
     read_scene_constraints
   }
+}
+
+# ============================================================================
+# Port delays at the sign-off's reference
+# ============================================================================
+
+# The router's timer takes the reference register's early clock arrival for
+# an output's setup and its late one for hold, with reconvergence credit,
+# and it picks the register over all scenes at once. The sign-off picks it
+# at each corner alone and takes the late arrival for setup and the early
+# one for hold, so the router reads output paths 12 to 32 ps worse and
+# input paths of clk_fabric up to 3 ps worse. Under port_reference signoff
+# the register is picked as the sign-off picks it, at the first corner of
+# timing_corners for -max and at the last for -min. An input delay keeps it
+# as its reference pin, so it still follows each corner's latency. An output
+# delay becomes a plain delay, less the register's late arrival at the
+# first corner for -max and its early one at the last for -min. Output
+# setup at the fast corner and output hold at the slow corner then read the
+# other corner's arrival, which errs on the optimistic side by the
+# difference of the two latencies.
+proc read_sdc_at_signoff_reference {mode sdc} {
+  set ::port_reference_mode $mode
+  set ::port_reference_registers {}
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::port_reference_$command
+    proc ::$command {args} "port_delay_at_signoff_reference $command \$args"
+  }
+  set failed [catch {read_sdc -mode $mode $sdc} message options]
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::port_reference_$command ::$command
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+proc port_delay_at_signoff_reference {command words} {
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    return [port_reference_$command {*}$words]
+  }
+  set clock [lindex $words [lsearch -exact $words -clock]+1]
+  if {"-max" in $words} {
+    set side late
+  } elseif {"-min" in $words} {
+    set side early
+  } else {
+    error "$command with a reference pin gives neither -max nor -min: $words"
+  }
+  lassign [signoff_reference $clock $side] pin arrival
+  if {$command eq "set_input_delay"} {
+    set words [lreplace $words $at+1 $at+1 $pin]
+  } else {
+    set words [lreplace $words $at $at+1]
+    set words [lreplace $words end-1 end-1 [expr {[lindex $words end-1] - $arrival}]]
+  }
+  port_reference_$command {*}$words
+}
+
+# The register nearest the mean arrival at the corner, as the sign-off
+# chooses it, and its early or late arrival there
+proc signoff_reference {clock side} {
+  if {[dict exists $::port_reference_registers $clock $side]} {
+    return [dict get $::port_reference_registers $clock $side]
+  }
+  set corners [dict keys $::timing_corners]
+  set corner [expr {$side eq "late" ? [lindex $corners 0] : [lindex $corners end]}]
+  set scene ${corner}_$::port_reference_mode
+  set sinks [::clock_arrival::sinks $clock]
+  if {![dict exists $sinks $scene]} {
+    error "no register of $clock is timed in scene $scene"
+  }
+  set pins [dict get $sinks $scene]
+  set mean [::clock_arrival::mean $pins]
+  set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  set arrival [expr {[set $side] - $rise}]
+  dict set ::port_reference_registers $clock $side [list $pin $arrival]
+  puts [format "port reference of %s, %s at %s: %s, %.2f ps" $clock $side $scene [get_full_name $pin] $arrival]
+  return [list $pin $arrival]
 }
 
 proc save_stage {{with_def 0}} {

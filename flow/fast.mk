@@ -142,12 +142,48 @@ $(eval $(call handoff_level,fred_fast,$(LAYOUT_DIR)/10_finish.odb,$(FINAL_DIR)/$
 endif
 
 # ============================================================================
+# Port slack against the sign-off
+# ============================================================================
+
+# The flow's port slack on the routed level, held to the timing of its
+# whole sign-off (PORT_SIGNOFF) within PORT_LIMIT
+PORT_LIMIT   ?= 2.0
+PORT_SIGNOFF ?= $(SIGNOFF_DIR)/timing
+
+.PHONY: port-slack fast-port-slack fast-port-slack-fault
+
+port-slack: $(LAYOUT_DIR)/10_finish.odb
+	$(call run_layout,flow/port_slack.tcl,$<,,$(LOG_DIR)/port_slack.log,PORT_SPEF=$(FINAL_DIR)/$(TOP).spef PORT_SIGNOFF=$(PORT_SIGNOFF) PORT_LIMIT=$(PORT_LIMIT) PORT_REPORT=$(REPORT_DIR)/port_slack.rpt)
+	@cat $(REPORT_DIR)/port_slack.rpt
+
+fast-port-slack:
+	$(FAST) port-slack
+
+# Read as the router reads the reference pin, the output paths must fail.
+# The setting is given to the timer alone, so no stage is built again.
+fast-port-slack-fault:
+	@mkdir -p $(FAST_FAULT)
+	echo 'set port_reference pin' > $(FAST_FAULT)/port_reference.tcl
+	@if $(FAST) run-port-slack TRIAL=$(FAST_FAULT)/port_reference.tcl > $(FAST_FAULT)/port_slack.log 2>&1; then \
+	  echo "port slack passed the router's own reading of the reference pin"; exit 1; fi
+	@grep -m 1 'port paths compared' $(FAST_FAULT)/port_slack.rpt
+	@echo "port slack failed on the router's own reading, as it must"
+
+ifneq ($(GRADE),fred)
+.PHONY: run-port-slack
+
+run-port-slack:
+	$(call run_layout,flow/port_slack.tcl,$(LAYOUT_DIR)/10_finish.odb,,$(LOG_DIR)/port_slack_fault.log,PORT_SPEF=$(FINAL_DIR)/$(TOP).spef PORT_SIGNOFF=$(PORT_SIGNOFF) PORT_LIMIT=$(PORT_LIMIT) PORT_REPORT=$(BUILD)/fault/port_slack.rpt FLOW_TRIAL=$(TRIAL))
+endif
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole sign-off of the level, then the project's own checks on it. Its
 # frozen start is the routed fred.
-FAST_SIGNOFF_CHECKS := fast-routed-check fast-scan-shift fast-bench-4state fast-hold-report handoff-fred_fast
+FAST_SIGNOFF_CHECKS := fast-routed-check fast-scan-shift fast-bench-4state fast-hold-report handoff-fred_fast \
+                       fast-port-slack
 
 .PHONY: fast-layout fast-routed-check fast-scan-shift fast-bench-4state fast-hold-report signoff-run-fred_fast signoff-checks-fred_fast
 

@@ -187,6 +187,11 @@ set place_setup_margin 0.0
 # fast corner; the macro's typical view serves both corners.
 set timing_corners     {ss SS ff FF}
 
+# After the tree, port delays with a reference pin are timed by the router
+# as it reads them (pin), or at the sign-off's arrival of the register
+# (signoff).
+set port_reference     pin
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -26,3 +26,10 @@ set synth_effort high
 # The outline, pins and macros are those of fred, so the utilization at
 # floorplan is an outcome, held to a ceiling instead of fred's 52%.
 set utilization_ceiling 0.55
+
+# ============================================================================
+# Timing scenes
+# ============================================================================
+
+# Closure is judged on the port paths as the sign-off reads them.
+set port_reference     signoff
