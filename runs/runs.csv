@@ -49,3 +49,4 @@ fast-margin (800 ps),routed fred of signoff-121 at 800 ps (flow timer at SS),-23
 fast-first (fred_fast),global route (flow timer at SS),1.2,0.0,10.0,,not routed,16439,,fast-first.rst
 fast-first (fred_fast routed),sign-off slack check,5.7,0.0,12.3,,,16484,,fast-first.rst
 fast-port-slack (fred_fast rebuilt),routed (flow timer at SS; port paths at the sign-off's reference),5.9,0.0,12.2,0,0,16502,,fast-port-slack.rst
+fast-signoff (fred_fast),sign-off,6.0,0.0,12.2,0,0,16502,,fast-signoff.rst

@@ -40,6 +40,26 @@ fred_eco,setup_slack_ns,0.057287
 fred_eco,synth_cells,57339
 fred_eco,timed_endpoints,76339
 fred_eco,wire_length_um,587248
+fred_fast,bench_cycles,35592
+fred_fast,bench_idle_latency_cycles,7
+fred_fast,bench_quads_per_cycle,3.861
+fred_fast,bench_random_quads_per_cycle,1.944
+fred_fast,bench_shared_slot_quads_per_cycle,1.057
+fred_fast,bench_window_end_ns,24753.2
+fred_fast,bench_window_start_ns,3026
+fred_fast,cell_area_um2,10672.5
+fred_fast,core_area_um2,29960
+fred_fast,die_area_um2,31515.5
+fred_fast,excepted_endpoints,202
+fred_fast,exceptions,11
+fred_fast,hold_slack_ns,0.012179
+fred_fast,max_delays_ns,0.8
+fred_fast,period_ns,0.8
+fred_fast,power_mw,59.3429
+fred_fast,setup_slack_ns,0.006011
+fred_fast,synth_cells,56198
+fred_fast,timed_endpoints,76059
+fred_fast,wire_length_um,579225
 fred_metal,bench_cycles,35524
 fred_metal,bench_idle_latency_cycles,7
 fred_metal,bench_quads_per_cycle,3.861
