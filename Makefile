@@ -4,29 +4,60 @@
 # ----------------------------------------------------------------------------
 
 TOP        := fred
-BUILD      := build/flow
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+
+# GRADE selects the speed grade and with it the level, its build folder and
+# its sign-off configuration. The grade's clocks and budgets lie in
+# constraints/grades, and a level other than fred has its own settings in
+# flow/levels and a design file written from its grade.
+GRADE ?= fred
+
+ifeq ($(GRADE),fred)
+BUILD           := build/flow
+LEVEL_SETTINGS  :=
+LEVEL_DESIGN    := design.json
+SIGNOFF_DIR     := build/signoff-full
+TIMING_DIR      := build/signoff-timing
+CHECK_REFERENCE :=
+else ifeq ($(GRADE),fred_fast)
+BUILD           := build/fast
+LEVEL_SETTINGS  := flow/levels/fred_fast.tcl
+LEVEL_DESIGN    := $(BUILD)/design.json
+SIGNOFF_DIR     := build/signoff-fast
+TIMING_DIR      := $(BUILD)/signoff-timing
+CHECK_REFERENCE := build/flow/layout/1_floorplan.def
+else
+$(error GRADE is $(GRADE), not fred or fred_fast)
+endif
+
+export FLOW_GRADE := $(GRADE)
+LEVEL_CONFIG := signoff/$(GRADE).toml
+GRADE_FILE   := constraints/grades/$(GRADE).tcl
+
 SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 REPORT_DIR := $(BUILD)/reports
 LOG_DIR    := $(BUILD)/logs
 STAMP_DIR  := $(BUILD)/stamps
 FINAL_DIR  := $(BUILD)/final
-SIGNOFF_DIR := build/signoff-full
 ECO_SIGNOFF_DIR := build/signoff-eco
 
 RTL_FILES  ?= rtl/fred_pkg.sv $(filter-out rtl/fred_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES  := constraints/func.sdc constraints/scan.sdc /opt/signoff/sdc.tcl
-FLOW_BASE  := flow/settings.tcl flow/common.tcl flow/extract.tcl $(FLOW_TRIAL)
+SDC_FILES  := constraints/func.sdc constraints/scan.sdc $(GRADE_FILE) /opt/signoff/sdc.tcl
+FLOW_BASE  := flow/settings.tcl flow/common.tcl flow/extract.tcl $(LEVEL_SETTINGS) $(FLOW_TRIAL)
 
 export FLOW_TRIAL
 
 REFERENCE_LIBS := $(shell tclsh flow/kit_files.tcl slow_libs macro_lib 2>/dev/null)
-THREADS        := $(shell tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
+THREADS        := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 include tools/tools.mk
 .DEFAULT_GOAL := all
 -include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk eco/metal.mk eco/metal_layout.mk checks/mutant_proofs/mutant_proofs.mk
-include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk flow/margin.mk checks/retention/retention.mk
+include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk flow/margin.mk checks/retention/retention.mk flow/fast.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
         signoff-timing ci ci-flow equivalence early floorplan-check final-check \
@@ -80,13 +111,13 @@ $(STAMP_DIR)/finish.sha: $(LAYOUT_DIR)/9_detail_route.odb FORCE
 $(STAMP_DIR)/gds.sha: $(FINAL_DIR)/$(TOP).def FORCE
 	$(call input_hash,$(FINAL_DIR)/$(TOP).def flow/merge_gds.py flow/settings.tcl,$(shell klayout -v 2>/dev/null))
 $(STAMP_DIR)/final_check.sha: $(FINAL_DIR)/$(TOP).def FORCE
-	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/10_finish.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED),$(LAYOUT_VERSION))
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/10_finish.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED) $(CHECK_REFERENCE),$(LAYOUT_VERSION))
 $(STAMP_DIR)/equivalence.sha: $(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
 	$(call input_hash,$(SYNTH_DIR)/ref.v $(LAYOUT_DIR)/5_scan_stitch.v $(EQUIVALENCE_FILES),$(EQUIVALENCE_VERSION))
 $(STAMP_DIR)/floorplan_check.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/6_detail_place.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED),$(LAYOUT_VERSION))
-$(STAMP_DIR)/early.sha: $(LAYOUT_DIR)/6_detail_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.def $(SDC_FILES) $(wildcard signoff/fred*.toml design.json),$(shell signoff --version 2>/dev/null))
+	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_DIR)/6_detail_place.odb checks/floorplan_check.tcl $(FLOW_BASE) $(CHECK_SPARES_USED) $(CHECK_REFERENCE),$(LAYOUT_VERSION))
+$(STAMP_DIR)/early.sha: $(LAYOUT_DIR)/6_detail_place.odb $(LEVEL_DESIGN) FORCE
+	$(call input_hash,$(LAYOUT_DIR)/6_detail_place.def $(SDC_FILES) $(wildcard signoff/fred*.toml design.json) $(LEVEL_DESIGN),$(shell signoff --version 2>/dev/null))
 
 # ============================================================================
 # Synthesis
@@ -191,45 +222,78 @@ $(FINAL_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.sha
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of each level, then the project's own checks on each,
-# to which other makefiles may add. Both levels start from the routed fred
-# layout and run side by side; every check runs, and any failure fails the
+# The whole sign-off of each level, then the project's own checks on it, to
+# which other makefiles may add. Every check runs, and any failure fails the
 # target.
 SIGNOFF_CHECKS     += final-check scan-shift bench-4state handoff-fred hold-report
 ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4state eco-bench-reset-random retention-check \
                       handoff-fred_eco eco-hold-report
 
-.PHONY: signoff-fred signoff-fred_eco
+.PHONY: signoff-fred signoff-fred_eco signoff-run-fred signoff-run-fred_eco signoff-checks-fred signoff-checks-fred_eco \
+        signoff-lane-fred signoff-lane-fred_eco signoff-inputs
 
-signoff: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
+# The four runs go in two lanes, so that no more than two run at once: fred
+# then fred_fast, whose frozen start is the routed fred, and fred_eco then
+# fred_metal, which is made from the routed fred_eco. The second run of a
+# lane starts as soon as the first has ended, beside the first level's
+# checks, and its own checks follow both. Every layout is made before the
+# lanes start, so that no two makes build the same file.
+signoff: signoff-inputs
+	$(MAKE) --no-print-directory -j 2 signoff-lane-fred signoff-lane-fred_eco
+
+signoff-inputs: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def \
+                $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).def $(METAL_SYNTH)/$(TOP).v eco-sources metal-sources \
+                fast-layout $(FRED_ABSTRACT)
+
+signoff-lane-fred signoff-lane-fred_eco: signoff-lane-%:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-fred signoff-fred_eco || status=1; \
-	$(MAKE) --no-print-directory signoff-fred_metal || status=1; \
+	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-checks-$* signoff-run-$(SIGNOFF_FOLLOWS_$*) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-$(SIGNOFF_FOLLOWS_$*) || status=1; \
 	exit $$status
 
+SIGNOFF_FOLLOWS_fred     := fred_fast
+SIGNOFF_FOLLOWS_fred_eco := fred_metal
+
 signoff-fred: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
+signoff-fred_eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def
+signoff-fred signoff-fred_eco: signoff-%:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-$* || status=1; \
+	exit $$status
+
+signoff-run-fred:
 	@mkdir -p $(LOG_DIR)
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --record --out $(SIGNOFF_DIR) > $(LOG_DIR)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(LOG_DIR)/signoff.log; \
+	exit $$status
+
+signoff-checks-fred:
+	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-signoff-fred_eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def
+signoff-run-fred_eco:
 	@mkdir -p $(ECO_LOGS)
 	@status=0; \
 	signoff run signoff/fred_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_DIR) > $(ECO_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 60 $(ECO_LOGS)/signoff.log; \
+	exit $$status
+
+signoff-checks-fred_eco:
+	@status=0; \
 	for check in $(ECO_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
 # Slack and electrical checks alone, for a new layout between whole runs
-signoff-timing: $(FINAL_DIR)/$(TOP).def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-timing \
+signoff-timing: $(FINAL_DIR)/$(TOP).def $(LEVEL_DESIGN)
+	signoff run $(LEVEL_CONFIG) -j $(THREADS) --only slack,electrical --out $(TIMING_DIR) \
 	  > $(LOG_DIR)/signoff_timing.log 2>&1 || { tail -40 $(LOG_DIR)/signoff_timing.log; exit 1; }
 	@tail -n 20 $(LOG_DIR)/signoff_timing.log
 
@@ -261,8 +325,8 @@ floorplan-check: $(STAMP_DIR)/floorplan_check.ok
 
 $(STAMP_DIR)/floorplan_check.ok: $(STAMP_DIR)/floorplan_check.sha
 	rm -f $@
-	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/3_scan_swap.odb,,$(LOG_DIR)/floorplan_check_floorplan.log,CHECK_STAGE=floorplan)
-	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/6_detail_place.odb,,$(LOG_DIR)/floorplan_check_placed.log,CHECK_STAGE=placed)
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/3_scan_swap.odb,,$(LOG_DIR)/floorplan_check_floorplan.log,CHECK_STAGE=floorplan CHECK_REFERENCE=$(CHECK_REFERENCE))
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/6_detail_place.odb,,$(LOG_DIR)/floorplan_check_placed.log,CHECK_STAGE=placed CHECK_REFERENCE=$(CHECK_REFERENCE))
 	@cat $(REPORT_DIR)/floorplan_check_placed.rpt
 	cp $< $@
 
@@ -272,7 +336,7 @@ final-check: $(STAMP_DIR)/final_check.ok
 
 $(STAMP_DIR)/final_check.ok: $(STAMP_DIR)/final_check.sha
 	rm -f $@
-	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/10_finish.odb,,$(LOG_DIR)/floorplan_check_routed.log,CHECK_STAGE=routed)
+	$(call run_layout,checks/floorplan_check.tcl,$(LAYOUT_DIR)/10_finish.odb,,$(LOG_DIR)/floorplan_check_routed.log,CHECK_STAGE=routed CHECK_REFERENCE=$(CHECK_REFERENCE))
 	@cat $(REPORT_DIR)/floorplan_check_routed.rpt
 	cp $< $@
 
@@ -281,11 +345,23 @@ early: $(STAMP_DIR)/early.ok
 
 $(STAMP_DIR)/early.ok: $(STAMP_DIR)/early.sha
 	rm -f $@
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(LAYOUT_DIR)/6_detail_place.def --out $(BUILD)/early \
+	signoff run $(LEVEL_CONFIG) -j $(THREADS) --early $(LAYOUT_DIR)/6_detail_place.def --out $(BUILD)/early \
 	  > $(LOG_DIR)/early.log 2>&1 || { tail -30 $(LOG_DIR)/early.log; exit 1; }
 	@tail -3 $(LOG_DIR)/early.log
 	cp $< $@
 
+
+# The same on the layout after global route, whose repair has sized and
+# buffered the paths
+.PHONY: early-route
+
+$(LAYOUT_DIR)/8_global_route.def: $(LAYOUT_DIR)/8_global_route.odb
+	$(call run_layout,flow/write_def.tcl,$<,$@,$(LOG_DIR)/8_global_route_def.log)
+
+early-route: $(LAYOUT_DIR)/8_global_route.def $(LEVEL_DESIGN) $(MACRO_VIEW)
+	signoff run $(LEVEL_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/early-route \
+	  > $(LOG_DIR)/early_route.log 2>&1 || { tail -30 $(LOG_DIR)/early_route.log; exit 1; }
+	@tail -3 $(LOG_DIR)/early_route.log
 
 # fred_eco is not placed in CI, so its early sign-off reads the synthesized
 # netlist of the patched RTL.
@@ -301,7 +377,7 @@ $(ECO_BUILD)/stamps/early.ok: $(ECO_BUILD)/stamps/early.sha $(MACRO_VIEW)
 	@tail -3 $(ECO_LOGS)/early.log
 	cp $< $@
 
-ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal
+ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal ci-fast
 
 # Each fault case breaks a copy of the layout or of the constraints; the
 # target passes only if the check then fails.

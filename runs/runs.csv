@@ -49,3 +49,7 @@ fast-margin (800 ps),routed fred of signoff-121 at 800 ps (flow timer at SS),-23
 signoff-1210 (fred),sign-off at 97c5cb4,37.2,0.0,12.2,0,0,16506,,signoff-1210.rst
 signoff-1210 (fred_eco),sign-off at 97c5cb4,37.2,0.0,9.9,0,0,16566,0,signoff-1210.rst
 signoff-1210 (fred_metal),sign-off at 97c5cb4,37.2,0.0,9.9,0,0,16566,0,signoff-1210.rst
+fast-first (fred_fast),global route (flow timer at SS),1.2,0.0,10.0,,not routed,16439,,fast-first.rst
+fast-first (fred_fast routed),sign-off slack check,5.7,0.0,12.3,,,16484,,fast-first.rst
+fast-port-slack (fred_fast rebuilt),routed (flow timer at SS; port paths at the sign-off's reference),5.9,0.0,12.2,0,0,16502,,fast-port-slack.rst
+fast-signoff (fred_fast),sign-off,6.0,0.0,12.2,0,0,16502,,fast-signoff.rst
