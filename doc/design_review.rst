@@ -253,3 +253,33 @@ listed below.
                   M1 to M7 and V1 to V6 differed from              nets, cuts them only at the pins they left,   and V3 to V8, run metal-layers (changed
                   ``fred_eco``, six of them only by removal.       and routes the new connections on M2 and M3.  layers before and after)
    ==== ========= ================================================ ============================================= ==============================================
+
+6 Release 1.3
+=============
+
+The plan of the speed grade ``fred_fast`` was worked through before its
+scripts were written. The cases found and their cover are listed below.
+
+.. table:: Findings of the plan of release 1.3 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   K1   major     The bench takes its clock from the design file,  The level has its own design file, written    The power check of ``fred_fast`` in run
+                  so the workload and its power would run at       from the grade's parameter with clk_core at   signoff-130 (period item), ``make
+                  0.889 ns against an SDC at 0.800 ns.             0.800 ns (``flow/grade_design.py``).          function-fast`` in CI
+   K2   major     The floorplan check's 52% rule cannot hold in    For ``fred_fast`` the check holds the die,    ``make fast-floorplan-check`` in CI and its
+                  ``fred``'s outline, whose cells and taps already rows and every macro's place to ``fred``'s    fault case (``fast-floorplan-check-fault``)
+                  take 51.98%.                                     and utilization at floorplan to 55% at most,
+                                                                   and reports it.
+   K3   major     The egress budget was scaled with the clock      Egress and credit return keep 580 ps in the   The sign-off's port budget and setup checks
+                  (520 ps), although it is mostly flight across    locked limits and in the grade's constraints; of ``fred_fast`` in run signoff-130
+                  the die that does not shrink.                    ingress and tickets keep their share.
+   K4   major     The margin count saw only the worst path of      The job starts from an endpoint-slack         Runs fast-margin (histograms at 889 and 800 ps)
+                  each group, while every endpoint under about     histogram of the routed ``fred`` by           and fast-first (the same groups on
+                  +86 ps at 889 ps fails at 800 ps.                structure (``make margin``), and judges       ``fred_fast`` at global route and routed)
+                                                                   layouts after the tree and global route.
+   K5   minor     Moving clock leaves gains nothing around the     No leaf was moved: synthesis for 800 ps       Hold cells by load of ``fred_fast`` against
+                  release loop and costs hold cells elsewhere.     closed every group, so the levers after it    ``fred`` (integration notes, section 10), run
+                                                                   were not needed.                              fast-first
+   ==== ========= ================================================ ============================================= ==============================================
