@@ -692,7 +692,9 @@ def grade_figures(build, name, signoff):
         "Clock tree power at TT": f"{fixed(signoff.figure('clock_power_mw'), 2)} mW",
         "Hold cells (HB)": count(counts["total"]),
         **{f"Hold cells on {load} pins": count(counts[load]) for load in HOLD_LOADS if load != "unloaded"},
-        "Port-register skew, func": f"{fixed(signoff.figure('port_skew_ns') * 1000, 1)} ps",
+        "Port-register skew, func SS": "{} ps".format(fixed(float(signoff.item(
+            "clocks", "port_skew/func/SS/clk_core",
+            r"^([\d.]+) ns \(at most [\d.]+\), ").group(1)) * 1000, 1)),
         "Clock-pin slew at TT": f"{fixed(signoff.figure('clock_slew_ps'), 1)} ps",
         "Static IR drop, worst rail": f"{fixed(signoff.figure('ir_drop_pct'), 2)}%",
         "Wire length": f"{count(round(signoff.figure('wire_length_um')))} um",

@@ -53,3 +53,7 @@ fast-first (fred_fast),global route (flow timer at SS),1.2,0.0,10.0,,not routed,
 fast-first (fred_fast routed),sign-off slack check,5.7,0.0,12.3,,,16484,,fast-first.rst
 fast-port-slack (fred_fast rebuilt),routed (flow timer at SS; port paths at the sign-off's reference),5.9,0.0,12.2,0,0,16502,,fast-port-slack.rst
 fast-signoff (fred_fast),sign-off,6.0,0.0,12.2,0,0,16502,,fast-signoff.rst
+signoff-130 (fred),sign-off at a85191c,37.2,0.0,12.2,0,0,16506,,signoff-130.rst
+signoff-130 (fred_eco),sign-off at a85191c,37.2,0.0,9.9,0,0,16566,0,signoff-130.rst
+signoff-130 (fred_metal),sign-off at a85191c,37.2,0.0,9.9,0,0,16566,0,signoff-130.rst
+signoff-130 (fred_fast),sign-off at a85191c,6.0,0.0,12.2,0,0,16502,,signoff-130.rst
