@@ -29,13 +29,26 @@ LEVEL_DESIGN    := $(BUILD)/design.json
 SIGNOFF_DIR     := build/signoff-fast
 TIMING_DIR      := $(BUILD)/signoff-timing
 CHECK_REFERENCE := build/flow/layout/1_floorplan.def
+else ifeq ($(GRADE),fred_tall)
+BUILD           := build/tall
+LEVEL_SETTINGS  := flow/levels/fred_tall.tcl
+LEVEL_DESIGN    := design.json
+SIGNOFF_DIR     := build/signoff-tall
+TIMING_DIR      := $(BUILD)/signoff-timing
+CHECK_REFERENCE :=
+FLOOR_EXTRA     := flow/tall/pins.tcl
 else
-$(error GRADE is $(GRADE), not fred or fred_fast)
+$(error GRADE is $(GRADE), not fred, fred_fast or fred_tall)
 endif
 
 export FLOW_GRADE := $(GRADE)
 LEVEL_CONFIG := signoff/$(GRADE).toml
 GRADE_FILE   := constraints/grades/$(GRADE).tcl
+
+# A level with an outline of its own names its floorplan and spare-site
+# scripts in its settings.
+FLOORPLAN_TCL   := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl floorplan_script 2>/dev/null)
+SPARE_SITES_TCL := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl spare_site_script 2>/dev/null)
 
 SYNTH_DIR  := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
@@ -85,7 +98,7 @@ $(STAMP_DIR)/synth.sha: FORCE
 $(STAMP_DIR)/reference.sha: FORCE
 	$(call input_hash,$(RTL_FILES) flow/settings.tcl,$(SYNTHESIS_VERSION) $(RTL_FILES))
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call input_hash,$(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+	$(call input_hash,$(SYNTH_DIR)/$(TOP).v $(FLOORPLAN_TCL) $(FLOOR_EXTRA) $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/power_grid.sha: $(LAYOUT_DIR)/1_floorplan.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/1_floorplan.odb flow/power_grid.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/scan_swap.sha: $(LAYOUT_DIR)/2_power_grid.odb FORCE
@@ -93,7 +106,7 @@ $(STAMP_DIR)/scan_swap.sha: $(LAYOUT_DIR)/2_power_grid.odb FORCE
 $(STAMP_DIR)/global_place.sha: $(LAYOUT_DIR)/3_scan_swap.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/3_scan_swap.odb flow/global_place.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/spares.sha: $(LAYOUT_DIR)/4_global_place.odb FORCE
-	$(call input_hash,$(LAYOUT_DIR)/4_global_place.odb flow/spares.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
+	$(call input_hash,$(LAYOUT_DIR)/4_global_place.odb flow/spares.tcl $(SPARE_SITES_TCL) $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/scan_stitch.sha: $(LAYOUT_DIR)/4_1_spares.odb FORCE
 	$(call input_hash,$(LAYOUT_DIR)/4_1_spares.odb flow/scan_stitch.tcl $(FLOW_BASE) $(SDC_FILES),$(LAYOUT_VERSION))
 $(STAMP_DIR)/ci_checks.sha: $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
@@ -143,7 +156,7 @@ floorplan: $(LAYOUT_DIR)/3_scan_swap.odb
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR)
-	$(call run_layout,flow/floorplan.tcl,,$@,$(LOG_DIR)/1_floorplan.log,FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v)
+	$(call run_layout,$(FLOORPLAN_TCL),,$@,$(LOG_DIR)/1_floorplan.log,FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v)
 	@cat $(REPORT_DIR)/floorplan.rpt
 
 $(LAYOUT_DIR)/2_power_grid.odb: $(STAMP_DIR)/power_grid.sha

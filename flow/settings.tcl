@@ -92,6 +92,7 @@ set slvt_share_limit 0.25
 # Floorplan
 # ============================================================================
 
+set floorplan_script   flow/floorplan.tcl
 set place_site         asap7sc7p5t
 set core_utilization   0.52
 set core_aspect        1.6
@@ -153,6 +154,7 @@ set grid_cut_pitch {
 
 # A grid of 20 um leaves every point within 20 um of a site, which keeps a
 # group's spread and its legalization inside the 25 um reach.
+set spare_site_script   flow/spare_sites.tcl
 set spare_pitch         22.0
 set spare_reach         21.0
 set spare_channel_width 0.3
