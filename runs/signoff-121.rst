@@ -26,3 +26,21 @@ sign-off reports equals that of run signoff-120 but the simulator's run time
 (``rtl_simulation_s``), and ``signoff run --record`` wrote
 ``runs/signoff.csv`` with the same content as the committed file. The flow
 and the sign-off ran at a fixed thread count, so the run repeats.
+
+The hold cells of both levels by the pin that they serve are listed below,
+as ``make hold-report`` counted them on the routed layouts of release 1.2
+and the README of that release gave them. Run release-121-causes counted
+the same figures of ``fred`` on the build of this run. The release notes
+read this table, because the build of release 1.2 is no longer kept.
+
+.. table:: Hold cells by load, release 1.2
+
+   ======== ======== ========
+   Load     fred     fred_eco
+   ======== ======== ========
+   scan     805      838
+   data     2,045    2,045
+   macro    292      297
+   logic    391      391
+   total    3,533    3,571
+   ======== ======== ========

@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# release_notes.py
+# Run tables of the README and the release notes
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+from integration_tables import (GRADE, HOLD_LOADS, Build, Missing, Writer, count, fixed, frozen_layers, grade,
+                                port_skew, ps, read_text, rewrite, signed_ps, trimmed_ps)
+
+BEGIN = ".. release-table begin "
+END = ".. release-table end "
+SOURCE = "make release-notes with flow/release_notes.py"
+NAMES = ["fred", "fred_eco", "fred_metal", GRADE[0]]
+THROTTLED = ("fred_eco", "fred_metal")
+FLOORPLANNED = ("fred", GRADE[0])
+
+# The level whose final DEF the sign-off's frozen check holds each level to
+FROZEN_AGAINST = {"fred_eco": "fred", "fred_metal": "fred_eco", GRADE[0]: "fred"}
+
+# Release 1.2 figures in committed run records: file, table title
+RECORD_FIGURES = ("signoff-120.rst", "Figures of run signoff-120")
+RECORD_HOLD = ("signoff-121.rst", "Hold cells by load, release 1.2")
+
+
+# ============================================================================
+# Levels
+# ============================================================================
+
+def signoff(build, name):
+    return build.grade_signoff() if name == GRADE[0] else build.signoff[name]
+
+
+def routed_check(build, name):
+    return build.cached(("routed", name), lambda: build.figures(name, "reports/floorplan_check_routed.rpt"))
+
+
+def layer_span(layers):
+    """M4 M5 M6 V3 V4 as 'M4 to M6, V3 to V4'."""
+    groups = {}
+    for layer in layers:
+        found = re.match(r"^([A-Z]+)(\d+)$", layer)
+        if not found:
+            raise Missing(f"layer '{layer}' is not a name and a number")
+        groups.setdefault(found.group(1), []).append(int(found.group(2)))
+    spans = []
+    for prefix, numbers in groups.items():
+        numbers.sort()
+        if numbers != list(range(numbers[0], numbers[-1] + 1)):
+            raise Missing(f"layers {prefix}{numbers} are not one run")
+        spans.append(f"{prefix}{numbers[0]} to {prefix}{numbers[-1]}")
+    return ", ".join(spans)
+
+
+def caught(build, name, item):
+    found = signoff(build, name).item("mutants", item, r"(\d+) of (\d+) caught")
+    return f"{found.group(1)}/{found.group(2)}"
+
+
+def clean(build, name):
+    report = signoff(build, name)
+    router = int(report.figure("router_violations"))
+    deck = int(report.figure("drc_violations"))
+    lvs = report.check("lvs")["status"]
+    if router == 0 and deck == 0 and lvs == "pass":
+        return "clean"
+    return f"{router}, {deck}, LVS {lvs}"
+
+
+def frozen_as(build, name):
+    for item in ("outline", "pins", "pin_order"):
+        signoff(build, name).item("frozen", item, r"^0 changes$")
+    return f"as {FROZEN_AGAINST[name]}"
+
+
+def metal_layers(build, name, prefix):
+    layers = [layer for layer in frozen_layers("signoff/fred_metal.toml") if layer.startswith(prefix)]
+    if not layers:
+        raise Missing(f"signoff/fred_metal.toml: no frozen layer {prefix}n")
+    for layer in layers:
+        signoff(build, name).item("frozen", f"layer/{layer}", r"^0 changes$")
+    return layer_span(layers)
+
+
+def spares(build, name):
+    report = routed_check(build, name)
+    groups = report.value("spare groups", r"^(\d+) ").group(1)
+    reach = float(report.value("farthest cell from a spare group", r"^([\d.]+) um").group(1))
+    return f"{groups}, {reach:.1f} um"
+
+
+def chain_span(build, name):
+    flops = [chain["flops"] for chain in build.scan(name)["chains"].values()]
+    return f"{min(flops)} to {max(flops)}"
+
+
+# Each row: target, the specification's limit, the levels it applies to and
+# its figure
+TARGETS = [
+    ("Period of clk_core", "", NAMES,
+     lambda build, name: f"{trimmed_ps(signoff(build, name).figure('period_clk_core_ns'))} ps"),
+    ("Sustained workload", ">= 3.6 quads/c", NAMES,
+     lambda build, name: f"{signoff(build, name).figure('bench_quads_per_cycle'):.3f}"),
+    ("Idle latency", "<= 8 cycles", NAMES,
+     lambda build, name: count(signoff(build, name).figure("bench_idle_latency_cycles"))),
+    ("Throttled workload, LIMIT 8", "<= 2.0, -5%", NAMES,
+     lambda build, name: f"{signoff(build, name).figure('bench_throttled_quads_per_cycle'):.3f}"
+     if name in THROTTLED else "none"),
+    ("Cells from synthesis", "<= 100,000", NAMES,
+     lambda build, name: count(signoff(build, name).figure("synth_cells"))),
+    ("Setup, func SS, routed", ">= 0", NAMES,
+     lambda build, name: f"{signed_ps(signoff(build, name).figure('setup_slack_func_SS_ns'))} ps"),
+    ("Hold, worst mode and corner", ">= 0", NAMES,
+     lambda build, name: f"{signed_ps(signoff(build, name).figure('hold_slack_ns'))} ps"),
+    ("Port-register skew, func SS", "<= 30 ps", NAMES,
+     lambda build, name: f"{ps(float(port_skew_of(build, name)))} ps"),
+    ("Clock-pin slew at TT", "<= 60 ps", NAMES,
+     lambda build, name: f"{fixed(signoff(build, name).figure('clock_slew_ps'), 1)} ps"),
+    ("SLVT share, routed", "<= 25%", NAMES,
+     lambda build, name: routed_check(build, name).value("SLVT share", r"^([\d.]+) %").group(1) + "%"),
+    ("Utilization at floorplan", "52%, fast <= 55%", FLOORPLANNED,
+     lambda build, name: build.figures(name, "reports/floorplan.rpt").value(
+         "utilization", r"^([\d.]+) %$").group(1) + "%"),
+    ("Hold cells", "<= 4,000", NAMES,
+     lambda build, name: count(build.hold_cells(name)["total"])),
+    ("Scan chains, flops", "16, within 10%", NAMES, chain_span),
+    ("Spare groups, farthest cell", "<= 25 um", NAMES, spares),
+    ("Frozen cells in place (ECO)", ">= 97%", ("fred_eco",),
+     lambda build, name: build.figures(name, "reports/retention.rpt").value(
+         "kept share", r"^([\d.]+) %").group(1) + "%"),
+    ("Metal change, base layers", "0 changes", ("fred_metal",),
+     lambda build, name: signoff(build, name).item("frozen", "base_layers", r"^(\d+ changes)$").group(1)),
+    ("Metal change, layers held", "", ("fred_metal",), lambda build, name: metal_layers(build, name, "M")),
+    ("Metal change, vias held", "", ("fred_metal",), lambda build, name: metal_layers(build, name, "V")),
+    ("Outline, pins, pin order", "frozen", tuple(FROZEN_AGAINST), frozen_as),
+    ("Die area", "<= 31,516 um2", NAMES,
+     lambda build, name: f"{fixed(signoff(build, name).figure('die_area_um2'), 0)} um2"),
+    ("Router and deck DRC, LVS", "clean", NAMES, clean),
+    ("Static IR drop (estimate)", "<= 2% per rail", NAMES,
+     lambda build, name: f"{fixed(signoff(build, name).figure('ir_drop_pct'), 2)}%"),
+    ("Power at TT (estimate)", "", NAMES,
+     lambda build, name: f"{fixed(signoff(build, name).figure('power_mw'), 2)} mW"),
+    ("Mutants caught, all, control", "26/30, 14/20", NAMES,
+     lambda build, name: f"{caught(build, name, 'all')}, {caught(build, name, 'control')}"),
+    ("Coverage, lines / branches", ">= 90%", NAMES,
+     lambda build, name: "{:g}% / {:g}%".format(signoff(build, name).figure("lines_percent"),
+                                               signoff(build, name).figure("branches_percent"))),
+]
+
+
+def port_skew_of(build, name):
+    if name == GRADE[0]:
+        return signoff(build, name).item(
+            "clocks", "port_skew/func/SS/clk_core", r"^([\d.]+) ns \(at most ").group(1)
+    return port_skew(build, name, "func", "SS", "clk_core")[0]
+
+
+def targets(build):
+    body = [[label, limit] + [value(build, name) if name in levels else "" for name in NAMES]
+            for label, limit, levels, value in TARGETS]
+    return [("The targets of the specification and the results of the four levels in RUN are listed "
+             "below, from the sign-off and the project's checks of each level. A blank cell does not "
+             "apply to the level.",
+             "Targets and results", ["Target", "Limit"] + NAMES, body)]
+
+
+# ============================================================================
+# Release 1.2 against 1.2.1
+# ============================================================================
+
+def record_table(path, title):
+    """Rows of a simple table in a run record, by the text of the first column."""
+    lines = read_text(path).splitlines()
+    try:
+        start = lines.index(f".. table:: {title}")
+    except ValueError:
+        raise Missing(f"{path}: no table '{title}'") from None
+    rules = [index for index in range(start + 1, len(lines))
+             if re.match(r"^\s+=+( +=+)*\s*$", lines[index])][:3]
+    if len(rules) != 3:
+        raise Missing(f"{path}: table '{title}' has no closing rule")
+    spans = [found.span() for found in re.finditer(r"=+", lines[rules[0]])]
+
+    def cells(line):
+        edges = [(begin, spans[index + 1][0] if index + 1 < len(spans) else len(line))
+                 for index, (begin, _) in enumerate(spans)]
+        return [line[begin:end].strip() for begin, end in edges]
+
+    header = cells(lines[rules[0] + 1])
+    rows = {}
+    for line in lines[rules[1] + 1:rules[2]]:
+        row = cells(line)
+        rows[row[0]] = dict(zip(header[1:], row[1:]))
+    return path, rows
+
+
+def record_cell(table, row, column):
+    path, rows = table
+    if row not in rows:
+        raise Missing(f"{path}: no row '{row}'")
+    value = rows[row].get(column, "")
+    if not value:
+        raise Missing(f"{path}: row '{row}' has no figure for {column}")
+    return value
+
+
+def record_hold(table, name):
+    counts = {load: int(record_cell(table, load, name).replace(",", "")) for load in ("scan", "data", "macro", "logic")}
+    counts["total"] = int(record_cell(table, "total", name).replace(",", ""))
+    if sum(counts[load] for load in ("scan", "data", "macro", "logic")) != counts["total"]:
+        raise Missing(f"{table[0]}: the loads of {name} do not add up to its total")
+    return counts
+
+
+# Each row: label, row of the release 1.2 record, figure of the run's sign-off
+RELEASE_ROWS = [
+    ("Cells placed", "Cells placed", lambda report: count(report.figure("placed_cells"))),
+    ("Cell area", "Cell area", lambda report: f"{fixed(report.figure('cell_area_um2'), 0)} um2"),
+    ("Power at TT, workload", "Power at TT", lambda report: f"{fixed(report.figure('power_mw'), 2)} mW"),
+    ("of it leakage", "of it leakage", lambda report: f"{fixed(report.figure('leakage_power_mw'), 3)} mW"),
+    ("of it clock tree", "of it clock tree", lambda report: f"{fixed(report.figure('clock_power_mw'), 2)} mW"),
+    ("Setup, func SS", "Setup, func SS",
+     lambda report: f"{signed_ps(report.figure('setup_slack_func_SS_ns'))} ps"),
+    ("Hold, worst mode and corner", "Hold, worst", lambda report: f"{signed_ps(report.figure('hold_slack_ns'))} ps"),
+    ("Port-register skew, func SS", "Port-register skew, func", None),
+    ("Static IR drop", "Static IR drop", lambda report: f"{fixed(report.figure('ir_drop_pct'), 2)}%"),
+    ("Clock-pin slew at TT", "Clock-pin slew at TT", lambda report: f"{fixed(report.figure('clock_slew_ps'), 1)} ps"),
+    ("Wire length", "Wire length", lambda report: f"{count(round(report.figure('wire_length_um')))} um"),
+]
+RELEASE_LEVELS = ("fred", "fred_eco")
+
+
+def release_121(build, records):
+    figures = record_table(os.path.join(records, RECORD_FIGURES[0]), RECORD_FIGURES[1])
+    held = record_table(os.path.join(records, RECORD_HOLD[0]), RECORD_HOLD[1])
+    before = {name: record_hold(held, name) for name in RELEASE_LEVELS}
+    after = {name: build.hold_cells(name) for name in RELEASE_LEVELS}
+    for name in RELEASE_LEVELS:
+        for load in HOLD_LOADS:
+            before[name].setdefault(load, 0)
+    body = []
+    for label, row, value in RELEASE_ROWS:
+        cells = [label]
+        for name in RELEASE_LEVELS:
+            cells.append(record_cell(figures, row, name))
+            if value is None:
+                cells.append(f"{ps(float(port_skew(build, name, 'func', 'SS', 'clk_core')[0]))} ps")
+            else:
+                cells.append(value(build.signoff[name]))
+        body.append(cells)
+    loads = [load for load in HOLD_LOADS
+             if any(counts[name][load] for counts in (before, after) for name in RELEASE_LEVELS)]
+    hold_rows = [["Hold cells (HB)"] + [count(counts[name]["total"]) for name in RELEASE_LEVELS
+                                        for counts in (before, after)]]
+    hold_rows += [[f"on {load} pins"] + [count(counts[name][load]) for name in RELEASE_LEVELS
+                                        for counts in (before, after)] for load in loads]
+    body[5:5] = hold_rows
+    return [("The layout figures of fred and fred_eco in release 1.2 and release 1.2.1 are compared "
+             "below. Power is at TT with the workload's activity, and the hold cells are those of the "
+             "hold report (hold_cells.rpt). The build of release 1.2 is no longer kept, so its columns "
+             f"are read from the committed run records {RECORD_FIGURES[0].removesuffix('.rst')} "
+             f"(table '{RECORD_FIGURES[1]}') and {RECORD_HOLD[0].removesuffix('.rst')} "
+             f"(table '{RECORD_HOLD[1]}'). The release 1.2.1 columns are read from the reports of RUN.",
+             "Release 1.2 and release 1.2.1",
+             ["Figure", "fred 1.2", "fred 1.2.1", "eco 1.2", "eco 1.2.1"], body)]
+
+
+# ============================================================================
+# Documents
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--hold", help="folder of the hold reports, the build unless given")
+    parser.add_argument("--records", required=True, help="folder of the committed run records")
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--commit", required=True)
+    parser.add_argument("--readme", required=True)
+    parser.add_argument("--notes", required=True)
+    options = parser.parse_args()
+
+    if not re.match(r"^[\w.-]+$", options.run) or not re.match(r"^[0-9a-f]{7,40}$", options.commit):
+        print(f"release notes: run '{options.run}' or commit '{options.commit}' is not a run name and a hash")
+        return 1
+    writer = Writer(options.run, options.commit, SOURCE)
+    try:
+        build = Build(options.build, options.hold or options.build)
+        readme = rewrite(options.readme, {"targets": writer.block(targets(build), blanks=True)}, BEGIN, END)
+        notes = rewrite(options.notes, {"grades": writer.block(grade(build)),
+                                        "release-121": writer.block(release_121(build, options.records))},
+                        BEGIN, END)
+    except Missing as error:
+        print(f"release notes: {error}")
+        return 1
+
+    # Both documents are written only once both are made, so that they never
+    # hold tables of two runs
+    for path, text in ((options.readme, readme), (options.notes, notes)):
+        with open(path + ".partial", "w", encoding="utf-8") as handle:
+            handle.write(text)
+    for path in (options.readme, options.notes):
+        os.replace(path + ".partial", path)
+    print(f"release notes: 3 tables of {writer.tag} from {options.build}, {options.readme}, {options.notes}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

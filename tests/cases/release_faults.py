@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# release_faults.py
+# Builds and run records with one broken file for the release notes
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import shutil
+import sys
+
+from integration_faults import shadow
+
+# Each case names the file it breaks, below the build, the hold folder or
+# the run records, and the text that the generator's message must hold.
+CASES = {
+    "none":      (None, None, None),
+    "signoff":   ("build", "signoff-fast/report.json", "no check 'frozen'"),
+    "floorplan": ("build", "fast/reports/floorplan.rpt", "no line 'utilization'"),
+    "hold":      ("hold", "eco/reports/hold_cells.rpt", "no section 'HB cells by load'"),
+    "record":    ("records", "signoff-120.rst", "no row 'Static IR drop'"),
+}
+
+
+def broken(case, text):
+    if case == "signoff":
+        report = json.loads(text)
+        del report["checks"]["frozen"]
+        return json.dumps(report, indent=1)
+    if case == "floorplan":
+        return "".join(line for line in text.splitlines(True) if not line.startswith("utilization"))
+    if case == "hold":
+        return re.sub(r"(?ms)^HB cells by load.*?\n\n", "", text)
+    if case == "record":
+        return "".join(line for line in text.splitlines(True) if not line.strip().startswith("Static IR drop"))
+    raise ValueError(case)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--hold", required=True)
+    parser.add_argument("--records", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--case", required=True, choices=sorted(CASES))
+    options = parser.parse_args()
+
+    where, relative, message = CASES[options.case]
+    if os.path.exists(options.out):
+        shutil.rmtree(options.out)
+    roots = {"build": os.path.abspath(options.build), "hold": os.path.abspath(options.hold),
+             "records": os.path.abspath(options.records)}
+    for name, root in roots.items():
+        shadow(root, os.path.join(options.out, name), relative if name == where else None)
+    if relative:
+        with open(os.path.join(roots[where], relative), encoding="utf-8") as handle:
+            text = handle.read()
+        changed = broken(options.case, text)
+        if changed == text:
+            print(f"release faults: case {options.case} left {relative} as it was")
+            return 1
+        with open(os.path.join(options.out, where, relative), "w", encoding="utf-8") as handle:
+            handle.write(changed)
+    print(message or "")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
