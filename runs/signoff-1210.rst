@@ -41,14 +41,16 @@ release 1.2.
 2 Figures
 =========
 
-The figures of the three levels are in the README and, generated from this
-run, in the integration notes. The worst setup path of every level is the
-increment of ``u_regs.g_counter[8]``, bit 0 to bit 31 (+37.2 ps at SS in mode
-func), where release 1.2 had +69.3 ps on ``fred``. Run release-121-causes saw
-the same counters move from +59.0 to +25.6 ps at global route between two
-placements that differ only in the macro buffers' lead, so the loss is taken
-as the counters' known sensitivity to placement and not as a cost of the
-clock change. The clock change itself gave what it was made for:
+The figures of the three levels were generated from this run into the
+integration notes of release 1.2.1, and those of ``fred`` and ``fred_eco``
+stand against release 1.2 in the release notes, section 3. The worst setup
+path of every level is the increment of ``u_regs.g_counter[8]``, bit 0 to bit
+31 (+37.2 ps at SS in mode func), where release 1.2 had +69.3 ps on ``fred``.
+Run release-121-causes saw the same counters move from +59.0 to +25.6 ps at
+global route between two placements that differ only in the macro buffers'
+lead, so the loss is taken as the counters' known sensitivity to placement and
+not as a cost of the clock change. The clock change itself gave what it was
+made for:
 
 .. code-block:: text
 
