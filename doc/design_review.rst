@@ -283,3 +283,28 @@ scripts were written. The cases found and their cover are listed below.
                   release loop and costs hold cells elsewhere.     closed every group, so the levers after it    ``fred`` (integration notes, section 10), run
                                                                    were not needed.                              fast-first
    ==== ========= ================================================ ============================================= ==============================================
+
+7 Release 1.3.1
+===============
+
+Release 1.3 was read after its clean-checkout sign-off. The cases found and
+their cover are listed below.
+
+.. table:: Findings of release 1.3 and their cover in release 1.3.1
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   L1   minor     The README held about 29,600 characters, three   The README keeps the design, the picture, the The README of release 1.3.1 and the release
+                  release tables, twenty-odd closed items and a    release with its run and commit, one table of notes, whose tables ``make release-notes``
+                  dozen open ones, so an integrator read three     targets against the results of every level,   writes from one run (``make
+                  pages of history before the status of the        the open items one line each with the         release-notes-fault``: a report or record
+                  release and its open items.                      document that holds them, and the use, in     without a needed section or row stops it)
+                                                                   about two pages. The release history and the
+                                                                   closed items moved to the release notes,
+                                                                   whose figures name their runs.
+   L2   minor     The hold cells of ``fred_fast`` moved against    The cause is stated in the run record. No     Run record fast-port-slack (cause of the
+                  ``fred`` in run signoff-130 (67 on port pins     layout changes.                               moved hold cells)
+                  against none, 154 on macro pins against 106)
+                  with no stated cause.
+   ==== ========= ================================================ ============================================= ==============================================
