@@ -210,7 +210,7 @@ written. The cases found and their cover are listed below.
                   its halos is 36 um tall, so egress registers at  mouth; the grid runs south of the row only.   ``make spare-check-fault`` (fails on groups
                   the north edge lie 36 to 43 um from a group.                                                   moved out of reach)
    S4   minor     The nearest spare flop to the bit-17 read path   The mapping script takes the flag flop only   Equivalence of ``fred_metal`` with the
-                  lies beside the bridge on clk_fabric, and would  from ungated clk_core leaves and the clear     patched RTL, the crossings check of
+                  lies beside the bridge on clk_fabric, and would  from ungated clk_core leaves and the clear    patched RTL, the crossings check of
                   miss half the core's single-cycle events. A      term from the core reset's synchronized flop, ``fred_metal``, the bench's fabric-reset-alone
                   reset taken from the fabric synchronizer lets    and asserts both (``eco/metal_edit.tcl``).    test of the flag
                   the fabric reset alone clear the flag.
@@ -234,7 +234,7 @@ listed below.
    ID   Severity  Failing case                                     Fix                                           Covered by
    ==== ========= ================================================ ============================================= ==============================================
    J1   minor     Sections 1 to 7 of the integration notes gave    Every figure of the notes stands in a table   The notes of release 1.2.1, generated from
-                  release 1.1 figures (port-register skew 10.3 ps, that ``make integration-tables`` writes from its clean-checkout run signoff-1211,
+                  release 1.1 figures (port-register skew 10.3 ps, that ``make integration-tables`` writes from  its clean-checkout run signoff-1210,
                   chains of 877 to 878) beside release 1.2's.      the reports of one clean-checkout run, named  ``make integration-tables-fault`` (a report
                                                                    with its commit. A missing report, section or without a needed section stops the
                                                                    figure stops the generator.                   generator)
@@ -244,7 +244,7 @@ listed below.
                   with no answer.                                  pair at an added output of both copies.       metal-equivalence-fault`` (the flop named for
                                                                                                                  ``ticket_empty_q`` is refuted)
    J3   minor     The port-register skew (10.3 to 17.1 ps), the    The macro clock buffers had piled onto tree   Run release-121-causes (release 1.1, 1.2 and
-                  static IR drop (0.89 to 1.03%) and the hold      nets of spare-only leaves beside the stage    the fix at global route), run signoff-1211
+                  static IR drop (0.89 to 1.03%) and the hold      nets of spare-only leaves beside the stage    the fix at global route), run signoff-1210
                   cells by load moved from release 1.1 to 1.2      macros (nine on one net). Spare flops no      (the fix routed and signed off), hold report
                   with no stated cause.                            longer choose the leaf, and the buffers of    by launch and capture unit
                                                                    one tree net share a branch buffer three
