@@ -70,7 +70,7 @@ THREADS        := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl flow_thre
 include tools/tools.mk
 .DEFAULT_GOAL := all
 -include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk eco/metal.mk eco/metal_layout.mk checks/mutant_proofs/mutant_proofs.mk
-include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk flow/margin.mk checks/retention/retention.mk flow/fast.mk
+include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk flow/margin.mk checks/retention/retention.mk flow/fast.mk flow/tall/tall.mk
 include flow/release_notes.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
@@ -246,28 +246,34 @@ ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4
 .PHONY: signoff-fred signoff-fred_eco signoff-run-fred signoff-run-fred_eco signoff-checks-fred signoff-checks-fred_eco \
         signoff-lane-fred signoff-lane-fred_eco signoff-inputs
 
-# The four runs go in two lanes, so that no more than two run at once: fred
-# then fred_fast, whose frozen start is the routed fred, and fred_eco then
-# fred_metal, which is made from the routed fred_eco. The second run of a
-# lane starts as soon as the first has ended, beside the first level's
-# checks, and its own checks follow both. Every layout is made before the
-# lanes start, so that no two makes build the same file.
+# The five runs go in two lanes, so that no more than two run at once: fred
+# then fred_fast, whose frozen start is the routed fred, and fred_eco, then
+# fred_metal, which is made from the routed fred_eco, then fred_tall. Each
+# later run of a lane starts as soon as the one before has ended, beside that
+# level's checks, and the last level's checks close the lane. Every layout
+# is made before the lanes start, so that no two makes build the same file.
 signoff: signoff-inputs
 	$(MAKE) --no-print-directory -j 2 signoff-lane-fred signoff-lane-fred_eco
 
 signoff-inputs: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def \
                 $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).def $(METAL_SYNTH)/$(TOP).v eco-sources metal-sources \
-                fast-layout $(FRED_ABSTRACT)
+                fast-layout tall-layout $(FRED_ABSTRACT)
+
+SIGNOFF_LANE_fred     := fred fred_fast
+SIGNOFF_LANE_fred_eco := fred_eco fred_metal fred_tall
 
 signoff-lane-fred signoff-lane-fred_eco: signoff-lane-%:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-checks-$* signoff-run-$(SIGNOFF_FOLLOWS_$*) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks-$(SIGNOFF_FOLLOWS_$*) || status=1; \
+	@status=0; before=; \
+	for level in $(SIGNOFF_LANE_$*); do \
+	  if [ -z "$$before" ]; then \
+	    $(MAKE) --no-print-directory signoff-run-$$level || status=1; \
+	  else \
+	    $(MAKE) --no-print-directory -j 2 signoff-checks-$$before signoff-run-$$level || status=1; \
+	  fi; \
+	  before=$$level; \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks-$$before || status=1; \
 	exit $$status
-
-SIGNOFF_FOLLOWS_fred     := fred_fast
-SIGNOFF_FOLLOWS_fred_eco := fred_metal
 
 signoff-fred: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def
 signoff-fred_eco: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def
@@ -391,7 +397,7 @@ $(ECO_BUILD)/stamps/early.ok: $(ECO_BUILD)/stamps/early.sha $(MACRO_VIEW)
 	@tail -3 $(ECO_LOGS)/early.log
 	cp $< $@
 
-ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal ci-fast
+ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal ci-fast ci-tall
 
 # Each fault case breaks a copy of the layout or of the constraints; the
 # target passes only if the check then fails.
