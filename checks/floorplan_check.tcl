@@ -26,6 +26,7 @@ set top_signal_layer   M7
 set target_supply      {M8 M9}
 set allowed_orients    {R0 MY MX R180}
 set slvt_limit         0.25
+set die_area_limit     31516.0
 
 set stage   $::env(CHECK_STAGE)
 set faults  {}
@@ -40,6 +41,12 @@ proc figure {name value} {
 
 if {$stage ni {floorplan placed routed}} {
   error "floorplan check: CHECK_STAGE is '$stage', not floorplan, placed or routed"
+}
+if {$outline_target ni {aspect frozen}} {
+  error "floorplan check: outline_target is '$outline_target', not aspect or frozen"
+}
+if {$macro_layout ni {row bands}} {
+  error "floorplan check: macro_layout is '$macro_layout', not row or bands"
 }
 
 set_thread_count $flow_threads
@@ -72,7 +79,7 @@ set core_height [expr {$core_uy - $core_ly}]
 if {abs($core_utilization - $target_utilization) > 1e-9} {
   fault settings "core_utilization $core_utilization, the specification asks $target_utilization"
 }
-if {abs($core_aspect - $target_aspect) > 1e-9} {
+if {$outline_target eq "aspect" && abs($core_aspect - $target_aspect) > 1e-9} {
   fault settings "core_aspect $core_aspect, the specification asks $target_aspect"
 }
 if {$scan_chains != $target_chains} {
@@ -93,8 +100,40 @@ if {$supply_layers ne $target_supply} {
 set aspect [expr {$core_width / $core_height}]
 figure "core (um)" [format "%.3f x %.3f" $core_width $core_height]
 figure "aspect" [format "%.3f" $aspect]
-if {abs($aspect - $target_aspect) > $aspect_margin} {
+if {$outline_target eq "aspect" && abs($aspect - $target_aspect) > $aspect_margin} {
   fault outline [format "aspect %.3f, target %.2f" $aspect $target_aspect]
+}
+
+# A frozen outline of sites by rows fixes the core, and the die around it
+# with the core margin on every side.
+if {$outline_target eq "frozen"} {
+  lassign $frozen_outline sites rows
+  set site NULL
+  foreach lib [$db getLibs] {
+    set site [$lib findSite $place_site]
+    if {$site ne "NULL"} break
+  }
+  if {$site eq "NULL"} {
+    fault outline "no site $place_site to measure the frozen outline by"
+  } else {
+    set margin    [expr {round($core_margin * $dbu)}]
+    set want_core [list $margin $margin [expr {$sites * [$site getWidth]}] [expr {$rows * [$site getHeight]}]]
+    set core_here [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] [$core dx] [$core dy]]
+    if {$core_here ne $want_core} {
+      fault outline "core $core_here (dbu, offset and size), the frozen outline of $sites sites by $rows rows asks $want_core"
+    }
+    set want_die [list [expr {[lindex $want_core 2] + 2 * $margin}] [expr {[lindex $want_core 3] + 2 * $margin}]]
+    if {[list [$die dx] [$die dy]] ne $want_die} {
+      fault outline [format "die %.3f x %.3f um differs from the frozen outline's %.3f x %.3f um" \
+        [microns [$die dx]] [microns [$die dy]] [microns [lindex $want_die 0]] [microns [lindex $want_die 1]]]
+    }
+  }
+  set die_area [area $die]
+  figure "die (um)" [format "%.3f x %.3f" [microns [$die dx]] [microns [$die dy]]]
+  figure "die area (um2)" [format "%.3f, at most %.0f" $die_area $die_area_limit]
+  if {$die_area > $die_area_limit} {
+    fault outline [format "die area %.3f um2, over the specification's %.0f um2" $die_area $die_area_limit]
+  }
 }
 
 set cell_area  0.0
@@ -164,7 +203,28 @@ if {[dict size $staging] != 16 || [dict size $boards] != 4} {
   fault macro "[dict size $staging] staging and [dict size $boards] scoreboard macros, 16 and 4 expected"
 }
 
-set quarter [expr {$core_width / 4.0}]
+# The destinations take quarters of the core from west to east below a
+# staging row under the north edge (row), or bands of the core from south to
+# north, each with its staging row west of its scoreboard (bands).
+set quarter     [expr {$core_width / 4.0}]
+set band_height [expr {$core_height / 4.0}]
+
+proc outside_band {box dest} {
+  set low [expr {$::core_ly + $dest * $::band_height}]
+  expr {[microns [$box yMin]] < $low - 0.01 || [microns [$box yMax]] > $low + $::band_height + 0.01}
+}
+
+# East end of a destination's staging row (dbu), empty without its macros
+proc row_east {dest} {
+  set ends {}
+  dict for {key inst} $::staging {
+    if {[lindex [split $key ,] 0] == $dest} {
+      lappend ends [[$inst getBBox] xMax]
+    }
+  }
+  expr {[llength $ends] ? [tcl::mathfunc::max {*}$ends] : ""}
+}
+
 set channels {}
 dict for {key inst} $staging {
   lassign [split $key ,] dest pair half
@@ -174,12 +234,16 @@ dict for {key inst} $staging {
   if {[$inst getOrient] ne $want} {
     fault macro "$name is [$inst getOrient], its pins must face the channel ($want)"
   }
-  set left [microns [$box xMin]]
-  if {$left < $core_lx + $dest * $quarter - 0.01 || [microns [$box xMax]] > $core_lx + ($dest + 1) * $quarter + 0.01} {
-    fault macro "$name lies outside the quarter of destination $dest"
-  }
-  if {abs([microns [$box yMax]] - ($core_uy - $north_band)) > 0.1} {
-    fault macro [format "%s top at %.3f um, not %.1f um under the north edge" $name [microns [$box yMax]] $north_band]
+  if {$macro_layout eq "row"} {
+    set left [microns [$box xMin]]
+    if {$left < $core_lx + $dest * $quarter - 0.01 || [microns [$box xMax]] > $core_lx + ($dest + 1) * $quarter + 0.01} {
+      fault macro "$name lies outside the quarter of destination $dest"
+    }
+    if {abs([microns [$box yMax]] - ($core_uy - $north_band)) > 0.1} {
+      fault macro [format "%s top at %.3f um, not %.1f um under the north edge" $name [microns [$box yMax]] $north_band]
+    }
+  } elseif {[outside_band $box $dest]} {
+    fault macro [format "%s lies outside band %d, at y %.3f to %.3f um" $name $dest [microns [$box yMin]] [microns [$box yMax]]]
   }
   if {$half eq "lo" && [dict exists $staging $dest,$pair,hi]} {
     set partner [[dict get $staging $dest,$pair,hi] getBBox]
@@ -193,19 +257,40 @@ dict for {key inst} $staging {
 if {[llength $channels]} {
   figure "pair channels (um)" [format "%.3f to %.3f" [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
 }
+
+set board_gaps {}
 dict for {dest inst} $boards {
   set box [$inst getBBox]
   set name [plain [$inst getName]]
-  set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
-  if {$centre < $core_lx + $dest * $quarter || $centre > $core_lx + ($dest + 1) * $quarter} {
-    fault macro "$name lies outside the quarter of destination $dest"
-  }
-  foreach pair {0 1} {
-    if {![dict exists $staging $dest,$pair,lo]} continue
-    if {[$box yMax] > [[[dict get $staging $dest,$pair,lo] getBBox] yMin]} {
-      fault macro "$name is not south of the staging macros of destination $dest"
+  if {$macro_layout eq "row"} {
+    set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    if {$centre < $core_lx + $dest * $quarter || $centre > $core_lx + ($dest + 1) * $quarter} {
+      fault macro "$name lies outside the quarter of destination $dest"
     }
+    foreach pair {0 1} {
+      if {![dict exists $staging $dest,$pair,lo]} continue
+      if {[$box yMax] > [[[dict get $staging $dest,$pair,lo] getBBox] yMin]} {
+        fault macro "$name is not south of the staging macros of destination $dest"
+      }
+    }
+    continue
   }
+
+  if {[outside_band $box $dest]} {
+    fault macro [format "%s lies outside band %d, at y %.3f to %.3f um" $name $dest [microns [$box yMin]] [microns [$box yMax]]]
+  }
+  if {[row_east $dest] eq ""} continue
+  set gap [microns [expr {[$box xMin] - [row_east $dest]}]]
+  lappend board_gaps $gap
+  if {$gap < 0} {
+    fault macro [format "%s begins %.3f um west of the east end of the staging row of destination %d" $name [expr {-$gap}] $dest]
+  }
+}
+if {$macro_layout eq "bands"} {
+  figure "band height (um)" [format "%.3f" $band_height]
+}
+if {[llength $board_gaps]} {
+  figure "staging row to scoreboard (um)" [format "%.3f to %.3f" [tcl::mathfunc::min {*}$board_gaps] [tcl::mathfunc::max {*}$board_gaps]]
 }
 
 # ============================================================================
@@ -334,8 +419,9 @@ if {$soft != [llength $channel_mouths]} {
 # Pins
 # ============================================================================
 
-# Edge, layer and order of each port group; groups on one edge follow one
-# another in the order listed, west to east or north to south.
+# Edge, layer and order of each port group of pin_edges; groups on one edge
+# follow one another in the order listed, west to east or north to south. A
+# group of several patterns may interleave within its span.
 proc side_of {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set die $::die
@@ -354,22 +440,26 @@ proc along {bterm side} {
   expr {$side in {north south} ? ([$box xMin] + [$box xMax]) / 2 : -([$box yMin] + [$box yMax]) / 2}
 }
 
-set groups {
-  north {qout0_* qout1_* qout2_* qout3_*}
-  south {qin0_* qin1_* qin2_* qin3_*}
-  west  {tkt_*}
-  east  {h* clk_* rst_* scan_*}
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
 }
+
 set layers [dict create north $pin_layer_north south $pin_layer_south east $pin_layer_east west $pin_layer_west]
 
 set placed_pins 0
-dict for {side patterns} $groups {
+dict for {side groups} $pin_edges {
+  if {![dict exists $layers $side]} {
+    error "floorplan check: pin_edges names the edge '$side'"
+  }
   set previous ""
-  foreach pattern $patterns {
+  foreach group $groups {
     set positions {}
     foreach bterm [$block getBTerms] {
       set name [$bterm getName]
-      if {[$bterm getSigType] in {POWER GROUND} || ![string match $pattern $name]} continue
+      if {[$bterm getSigType] in {POWER GROUND} || ![matches $group $name]} continue
       if {[llength [$bterm getBPins]] == 0} {
         fault pins "$name has no pin"
         continue
@@ -384,16 +474,50 @@ dict for {side patterns} $groups {
       lappend positions [along $bterm $side]
     }
     if {![llength $positions]} {
-      fault pins "no port matches $pattern"
+      fault pins "no port matches $group"
       continue
     }
     set first [tcl::mathfunc::min {*}$positions]
     set last  [tcl::mathfunc::max {*}$positions]
     if {$previous ne "" && $first < $previous} {
-      fault pins "$pattern begins before the group ahead of it on the $side edge"
+      fault pins "$group begins before the group ahead of it on the $side edge"
     }
     set previous $last
   }
+}
+
+# The pins of unit n of each prefix in pin_bands lie within band n.
+set banded  0
+set outside 0
+foreach prefix $pin_bands {
+  for {set unit 0} {$unit < 4} {incr unit} {
+    set low  [expr {$core_ly + $unit * $band_height}]
+    set high [expr {$low + $band_height}]
+    set found 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![string match ${prefix}${unit}_* $name] || ![llength [$bterm getBPins]]} continue
+      incr found
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      if {[microns [$box yMin]] < $low || [microns [$box yMax]] > $high} {
+        incr outside
+        if {$outside <= 5} {
+          fault pins [format "%s lies outside band %d, at y %.3f um (band %.3f to %.3f um)" \
+            $name $unit [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $low $high]
+        }
+      }
+    }
+    if {!$found} {
+      fault pins "no port matches ${prefix}${unit}_*"
+    }
+    incr banded $found
+  }
+}
+if {$outside > 5} {
+  fault pins "[expr {$outside - 5}] more pins outside their band"
+}
+if {[llength $pin_bands]} {
+  figure "pins within their band" "[expr {$banded - $outside}] of $banded"
 }
 set ports [llength [lmap bterm [$block getBTerms] {expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}}]]
 figure "pins checked" "$placed_pins of $ports"
@@ -619,15 +743,24 @@ if {$stage in {placed routed}} {
 # ============================================================================
 
 # Each destination's release region spans its quarter from the bottom of its
-# scoreboard macro to the staging row; the density is that of the standard
-# cells over the room that the rows leave there.
+# scoreboard macro to the staging row (row), or its band from the east end of
+# the staging row to the east side of its scoreboard (bands); the density is
+# that of the standard cells over the room that the rows leave there.
 if {$stage in {placed routed}} {
   for {set dest 0} {$dest < 4} {incr dest} {
     if {![dict exists $boards $dest] || ![dict exists $staging $dest,0,lo]} continue
-    set lx [expr {round(($core_lx + $dest * $quarter) * $dbu)}]
-    set ux [expr {round(($core_lx + ($dest + 1) * $quarter) * $dbu)}]
-    set ly [[[dict get $boards $dest] getBBox] yMin]
-    set uy [[[dict get $staging $dest,0,lo] getBBox] yMin]
+    set board [[dict get $boards $dest] getBBox]
+    if {$macro_layout eq "row"} {
+      set lx [expr {round(($core_lx + $dest * $quarter) * $dbu)}]
+      set ux [expr {round(($core_lx + ($dest + 1) * $quarter) * $dbu)}]
+      set ly [$board yMin]
+      set uy [[[dict get $staging $dest,0,lo] getBBox] yMin]
+    } else {
+      set lx [row_east $dest]
+      set ux [$board xMax]
+      set ly [expr {round(($core_ly + $dest * $band_height) * $dbu)}]
+      set uy [expr {round(($core_ly + ($dest + 1) * $band_height) * $dbu)}]
+    }
     set room 0.0
     foreach row [$block getRows] {
       set box [$row getBBox]

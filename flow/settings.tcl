@@ -118,6 +118,21 @@ set pin_layer_south    M5
 set pin_layer_east     M4
 set pin_layer_west     M4
 
+# Targets of the floorplan check. The outline is held to the aspect or to
+# frozen_outline, the macros to the staging row under the north edge (row)
+# or to one destination band each (bands), and the port groups to their
+# edges in the order listed, west to east or north to south. The ports of
+# unit n of each prefix in pin_bands must lie within band n.
+set outline_target     aspect
+set macro_layout       row
+set pin_edges {
+  north  {qout0_* qout1_* qout2_* qout3_*}
+  south  {qin0_* qin1_* qin2_* qin3_*}
+  west   {tkt_*}
+  east   {h* clk_* rst_* scan_*}
+}
+set pin_bands          {}
+
 # ============================================================================
 # Power grid
 # ============================================================================

@@ -38,6 +38,19 @@ set pin_layer_south    M5
 set pin_layer_east     M4
 set pin_layer_west     M4
 
+# Floorplan check. Pins along the vertical edges are listed north to south.
+# The north ports are one group, since the floorplan interleaves the AHB
+# inputs and outputs with the clock and reset pins.
+set outline_target     frozen
+set macro_layout       bands
+set pin_edges {
+  west   {qin3_* qin2_* qin1_* qin0_*}
+  east   {qout3_* qout2_* qout1_* qout0_*}
+  south  {tkt_*}
+  north  {{h* clk_* rst_* scan_*}}
+}
+set pin_bands          {qin qout}
+
 # ============================================================================
 # Spares
 # ============================================================================
