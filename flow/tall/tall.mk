@@ -11,7 +11,7 @@ TALL_FAULT    := build/tall/fault
 TALL_THREADS  := $(shell FLOW_GRADE=fred_tall tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 .PHONY: tall-synth tall-floorplan tall-place tall-tree tall-global-route tall-route tall-final tall-gds \
-        tall-equivalence tall-timing early-tall early-route-tall tall-floorplan-check tall-final-check \
+        tall-equivalence tall-timing early-tall early-route-tall \
         function-tall ci-tall tall-bump-map tall-bump-map-fault tall-picture
 
 # ============================================================================
@@ -33,12 +33,6 @@ early-route-tall: $(MACRO_VIEW)
 # ============================================================================
 # Checks
 # ============================================================================
-
-tall-floorplan-check:
-	$(TALL) floorplan-check
-
-tall-final-check:
-	$(TALL) final-check
 
 # Lock, design file and bench. The level runs at fred's clocks, so the bench
 # is fred's own.
