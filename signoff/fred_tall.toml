@@ -96,4 +96,127 @@ reason = "scan chains are stitched after the first global placement"
 # bump and the next row takes the straps between. Each bump feeds three
 # points of the strap under it.
 # Bump map begins: written by flow/tall/bump_map.py, do not edit
+[power]
+sources.VDD = [
+  ["M9",   10.16,   11.0],
+  ["M9",   10.16,   17.0],
+  ["M9",   10.16,   23.0],
+  ["M9",   53.36,   11.0],
+  ["M9",   53.36,   17.0],
+  ["M9",   53.36,   23.0],
+  ["M9",   96.56,   11.0],
+  ["M9",   96.56,   17.0],
+  ["M9",   96.56,   23.0],
+  ["M9",   31.76,   45.0],
+  ["M9",   31.76,   51.0],
+  ["M9",   31.76,   57.0],
+  ["M9",   74.96,   45.0],
+  ["M9",   74.96,   51.0],
+  ["M9",   74.96,   57.0],
+  ["M9",  118.16,   45.0],
+  ["M9",  118.16,   51.0],
+  ["M9",  118.16,   57.0],
+  ["M9",   10.16,   79.0],
+  ["M9",   10.16,   85.0],
+  ["M9",   10.16,   91.0],
+  ["M9",   53.36,   79.0],
+  ["M9",   53.36,   85.0],
+  ["M9",   53.36,   91.0],
+  ["M9",   96.56,   79.0],
+  ["M9",   96.56,   85.0],
+  ["M9",   96.56,   91.0],
+  ["M9",   31.76,  113.0],
+  ["M9",   31.76,  119.0],
+  ["M9",   31.76,  125.0],
+  ["M9",   74.96,  113.0],
+  ["M9",   74.96,  119.0],
+  ["M9",   74.96,  125.0],
+  ["M9",  118.16,  113.0],
+  ["M9",  118.16,  119.0],
+  ["M9",  118.16,  125.0],
+  ["M9",   10.16,  147.0],
+  ["M9",   10.16,  153.0],
+  ["M9",   10.16,  159.0],
+  ["M9",   53.36,  147.0],
+  ["M9",   53.36,  153.0],
+  ["M9",   53.36,  159.0],
+  ["M9",   96.56,  147.0],
+  ["M9",   96.56,  153.0],
+  ["M9",   96.56,  159.0],
+  ["M9",   31.76,  181.0],
+  ["M9",   31.76,  187.0],
+  ["M9",   31.76,  193.0],
+  ["M9",   74.96,  181.0],
+  ["M9",   74.96,  187.0],
+  ["M9",   74.96,  193.0],
+  ["M9",  118.16,  181.0],
+  ["M9",  118.16,  187.0],
+  ["M9",  118.16,  193.0],
+]
+sources.VSS = [
+  ["M9",   29.16,   11.0],
+  ["M9",   29.16,   17.0],
+  ["M9",   29.16,   23.0],
+  ["M9",   72.36,   11.0],
+  ["M9",   72.36,   17.0],
+  ["M9",   72.36,   23.0],
+  ["M9",  115.56,   11.0],
+  ["M9",  115.56,   17.0],
+  ["M9",  115.56,   23.0],
+  ["M9",    7.56,   45.0],
+  ["M9",    7.56,   51.0],
+  ["M9",    7.56,   57.0],
+  ["M9",   50.76,   45.0],
+  ["M9",   50.76,   51.0],
+  ["M9",   50.76,   57.0],
+  ["M9",   93.96,   45.0],
+  ["M9",   93.96,   51.0],
+  ["M9",   93.96,   57.0],
+  ["M9",  137.16,   45.0],
+  ["M9",  137.16,   51.0],
+  ["M9",  137.16,   57.0],
+  ["M9",   29.16,   79.0],
+  ["M9",   29.16,   85.0],
+  ["M9",   29.16,   91.0],
+  ["M9",   72.36,   79.0],
+  ["M9",   72.36,   85.0],
+  ["M9",   72.36,   91.0],
+  ["M9",  115.56,   79.0],
+  ["M9",  115.56,   85.0],
+  ["M9",  115.56,   91.0],
+  ["M9",    7.56,  113.0],
+  ["M9",    7.56,  119.0],
+  ["M9",    7.56,  125.0],
+  ["M9",   50.76,  113.0],
+  ["M9",   50.76,  119.0],
+  ["M9",   50.76,  125.0],
+  ["M9",   93.96,  113.0],
+  ["M9",   93.96,  119.0],
+  ["M9",   93.96,  125.0],
+  ["M9",  137.16,  113.0],
+  ["M9",  137.16,  119.0],
+  ["M9",  137.16,  125.0],
+  ["M9",   29.16,  147.0],
+  ["M9",   29.16,  153.0],
+  ["M9",   29.16,  159.0],
+  ["M9",   72.36,  147.0],
+  ["M9",   72.36,  153.0],
+  ["M9",   72.36,  159.0],
+  ["M9",  115.56,  147.0],
+  ["M9",  115.56,  153.0],
+  ["M9",  115.56,  159.0],
+  ["M9",    7.56,  181.0],
+  ["M9",    7.56,  187.0],
+  ["M9",    7.56,  193.0],
+  ["M9",   50.76,  181.0],
+  ["M9",   50.76,  187.0],
+  ["M9",   50.76,  193.0],
+  ["M9",   93.96,  181.0],
+  ["M9",   93.96,  187.0],
+  ["M9",   93.96,  193.0],
+  ["M9",  137.16,  181.0],
+  ["M9",  137.16,  187.0],
+  ["M9",  137.16,  193.0],
+]
+# 6 rows; 18 VDD and 21 VSS bumps
 # Bump map ends

@@ -14,11 +14,12 @@ set db    [ord::get_db]
 set tech  [$db getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
-# A third of the LVT logic cells swapped to SLVT
+# A third of the LVT logic cells swapped to SLVT. The spare cells are
+# dont_touch on the routed layout, which refuses a swap.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$inst isDoNotTouch]} continue
   if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> cell]} continue
   if {[incr swapped] % 3} continue
   set twin [$db findMaster ${cell}_ASAP7_75t_SL]
