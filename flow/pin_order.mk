@@ -4,11 +4,17 @@
 # ----------------------------------------------------------------------------
 
 PIN_ORDER_DEF := build/flow/final/fred.def
+TALL_ORDER_DEF := build/tall/final/fred.def
 PYTHON        ?= python3
 
-.PHONY: pin-order
+.PHONY: pin-order pin-order-tall
 
 pin-order: doc/pin_order.rst
 
+pin-order-tall: doc/pin_order_tall.rst
+
 doc/pin_order.rst: $(PIN_ORDER_DEF) flow/pin_order.py
 	$(PYTHON) flow/pin_order.py --def $(PIN_ORDER_DEF) --output $@
+
+doc/pin_order_tall.rst: $(TALL_ORDER_DEF) flow/pin_order.py
+	$(PYTHON) flow/pin_order.py --def $(TALL_ORDER_DEF) --level fred_tall --output $@

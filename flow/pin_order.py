@@ -282,6 +282,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--level", help="level named in the title, the DEF's design where not given")
     options = parser.parse_args()
 
     try:
@@ -290,7 +291,7 @@ def main():
     except (OSError, UnicodeDecodeError, DefError, ValueError, IndexError, KeyError) as error:
         print(f"pin order: {options.layout}: {error}")
         return 1
-    text, rows = document(options.layout, design, units, die, placed, inside)
+    text, rows = document(options.layout, options.level or design, units, die, placed, inside)
 
     # Written beside the target and renamed, so a failed run leaves the old table
     partial = options.output + ".partial"
