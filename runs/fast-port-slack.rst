@@ -147,3 +147,272 @@ its stitched netlist are byte-identical to the reference build of main at
 * TT is not a scene of the flow and is not compared.
 * ``fred`` and the ECO levels keep the router's reading, whose output
   paths still lie 12 to 32 ps under the sign-off's.
+
+6 Cause of the moved hold cells and SLVT share
+==============================================
+
+Both changes come from the new port reading. The 67 hold cells on port
+pins sit on the AHB outputs, where the hold repair of the global route
+stage padded ends that already held 42.9 ps or more at every scene, against
+a margin of 10 ps. It did so only where output hold is read as a plain
+delay. The SLVT share
+fell in the setup repair of the clock tree stage, which no longer saw the
+egress output ``qout0_valid`` short of its aim and left 4,424 fewer SLVT
+cells, most of them on register paths. A further 120 hold cells lie on the
+quad ingress inputs, whose hold at SS the new reading takes about 3 ps
+under the sign-off.
+
+6.1 Method
+----------
+
+The first layout's database was not kept. Both layouts share synthesis and
+every stage before the clock tree, so the first layout was built again from
+the detailed placement of run signoff-130 (a85191c). The clock tree, global
+route, detailed route and finish scripts were run by hand with the level's
+settings and a trial file holding ``port_reference pin``, at 4 threads, in
+4 min 56 s. The result matches every figure that run fast-first records for
+the first layout: 66,507 cells, 3,282 hold cells, 5,528 SLVT cells (8.3%),
++6.6 ps setup and +12.3 ps hold in the flow, and at global route 65,675
+cells with 2,367 hold cells (471 scan, 1,391 data, 115 macro). It was not
+compared byte for byte, because the original is gone.
+
+To part the reading from the layout, single stages were also run from the
+databases of run signoff-130 under each reading, so that only the reading
+differs. They are listed below. All ran at 11479b9, whose flow and
+constraints are those of a85191c, and wrote outside the checkout.
+
+.. code-block:: text
+
+   clock tree to finish from 6_detail_place.odb, port_reference pin       4 min 56 s
+   global route from 7_clock_tree.odb: signoff, pin, signoff with the
+     output hold delays on their reference pin, signoff without the
+     repair's padding of met ends                                         under 2 min each
+   detailed route and finish from 8_global_route.odb, port_reference pin  2 min 44 s
+   flow/hold_report.tcl on each result, routed or at global route
+   timing of 10_finish.odb with the final SPEF and the flow's scenes:
+     output hold through the delay cells, and input hold at SS and FF
+     against the sign-off's timing facts of mode func
+
+6.2 Hold cells by load and unit
+-------------------------------
+
+The hold reports of the two routed layouts are compared below by the load
+that each delay cell serves.
+
+.. table:: Hold cells of the routed fred_fast by load
+
+   ================ ======== ======== ========
+   Load             First    Rebuilt  Change
+   ================ ======== ======== ========
+   Scan inputs      817      819      +2
+   Data inputs      1,931    2,059    +128
+   Macro inputs     147      154      +7
+   Logic            386      303      -83
+   Ports            1        67       +66
+   Total            3,282    3,402    +120
+   ================ ======== ======== ========
+
+The same cells are listed below by the launch and capture unit of the path
+of least hold slack through each.
+
+.. table:: Hold cells of the routed fred_fast by unit pair
+
+   ========================================= ======== ======== ========
+   Launch to capture                         First    Rebuilt  Change
+   ========================================= ======== ======== ========
+   Port to quad ingress (``g_src[*]``)       1,308    1,428    +120
+   Quad ingress within its unit              558      496      -62
+   ``u_bridge`` and ``u_ahb`` to port        1        68       +67
+   All other pairs                           1,415    1,410    -5
+   ========================================= ======== ======== ========
+
+The 67 port cells serve the 34 AHB outputs (``hrdata[31:0]``,
+``hreadyout``, ``hresp``). Each ends in two delay cells behind its port
+buffer, and in five of them (``hrdata[0]``, ``hrdata[2]``, ``hrdata[31]``,
+``hreadyout``, ``hresp``) the port buffer itself was sized to a delay cell.
+``hrdata[13]`` has one at the pin and one ahead of its inverter, which
+counts as logic. No ``qin*``, ``qout*``, ``tkt_*`` or ``scan_*`` port
+carries one. The single port cell of the first layout is on
+``scan_out[0]``. All 67 were placed by the hold repair of the global route
+stage and none later. The delay cells of each path add 51.5 to 63.9 ps at
+FF and 99.6 to 123.0 ps at SS.
+
+6.3 Which check asked for the AHB cells
+---------------------------------------
+
+No hold check asked for them. Before its hold repair the global route
+stage read the AHB outputs as listed below, from the same clock tree
+database under each reading. The func and scan scenes read alike, and the
+stage's margin is 10 ps.
+
+.. table:: AHB output hold at global route, worst of 34 ports (ps)
+
+   =========================== ========= ========= ========= ========= ========== ===========
+   Reading                     FF before FF after  SS before SS after  Cells on   Hold cells
+                                                                       AHB        after stage
+   =========================== ========= ========= ========= ========= ========== ===========
+   New (``signoff``)           +42.9     +95.5     +188.8    +289.6    67         2,319
+   Router's own (``pin``)      +42.5     +42.5     +88.6     +88.6     0          2,198
+   New, output hold delays on  +42.5     +42.5     +88.5     +88.5     0          2,258
+   their reference pin
+   =========================== ========= ========= ========= ========= ========== ===========
+
+The router's hold repair by default also pads ends that meet its margin.
+With that padding turned off, the stage under the new reading left the AHB
+outputs at +42.9 ps and placed 395 delay cells where it otherwise places
+1,189. The padding reached the AHB outputs only when their hold delay was
+the plain delay of section 2. What in that delay draws it was not found.
+The one visible difference is that the plain delay reads output hold at SS
+with the FF arrival of the reference register, 188.8 ps against 88.6 ps.
+
+The sign-off reads the same move. The AHB outputs keep 42.1 ps of hold at
+FF on the first layout and 93.8 ps on the rebuilt one (section 3). The
+report lines below show ``hrdata[0]`` at FF before the stage's repair and
+on the routed layout.
+
+.. code-block:: text
+
+   global route, before hold repair, ff_func
+     31.11  182.63 v u_bridge.rdata[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     10.85  193.47 ^ _062366_/Y (INVx1_ASAP7_75t_L)
+     16.48  209.95 ^ output6008/Y (BUFx2_ASAP7_75t_L)
+      0.83  210.79 ^ hrdata[0] (out)
+    150.22  158.22   output external delay
+             52.57   slack (MET)
+
+   routed, final SPEF, ff_func
+     30.92  179.55 v u_bridge.rdata[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      9.67  189.22 ^ _062366_/Y (INVx1_ASAP7_75t_L)
+     18.72  207.94 ^ output6008/Y (HB2xp67_ASAP7_75t_L)
+     43.57  251.52 ^ hold9035/Y (HB4xp67_ASAP7_75t_L)
+      0.46  251.98 ^ hrdata[0] (out)
+    147.86  155.86   output external delay
+             96.1    slack (MET)
+
+6.4 Input hold
+--------------
+
+Input hold at FF is read as the sign-off reads it. The input delays keep
+the register that the sign-off picks at FF as their reference pin, and FF
+times its own arrival there. At SS the input hold delay keeps that
+register, where the sign-off picks the register nearest the mean at SS,
+and the clk_core inputs read about 3 ps below the sign-off. The port slack
+check compares hold at FF only and does not see this. The gaps on the
+routed rebuilt layout against its sign-off are listed below.
+
+.. table:: Input hold of the rebuilt layout, flow less sign-off, mode func (ps)
+
+   ====== ============= ====== ========== ============== ==============
+   Corner Interface     Paths  Sign-off   New reading    Router's own
+                               worst
+   ====== ============= ====== ========== ============== ==============
+   SS     quad ingress  1,043  +39.8      -3.4 to -3.1   +0.8 to +1.1
+   SS     ticket        85     +54.7      -3.2 to -3.0   +1.0 to +1.1
+   SS     credit        4      +49.2      -3.2 to -3.0   +1.0 to +1.1
+   SS     AHB           48     +47.4      -1.2 to -1.1   -1.2 to -1.1
+   FF     quad ingress  1,045  +17.3      -0.1 to 0.0    +0.4 to +0.6
+   FF     ticket        85     +18.4      -0.1 to 0.0    +0.5 to +0.6
+   FF     credit        4      +12.4      -0.1 to 0.0    +0.5 to +0.6
+   FF     AHB           48     +19.7      0.0            0.0
+   ====== ============= ====== ========== ============== ==============
+
+At global route this brings the quad ingress inputs nearer the margin at
+SS, with 14 ends under 10 ps and 382 under 30 ps against 2 and 219 under
+the router's own reading. At FF the readings differ little (150 and 1,022
+against 167 and 1,025). From the same databases the new reading placed 117
+more delay cells on these inputs at global route (1,177 against 1,060) and
+43 more at detailed route (1,428 against 1,385). The 120 more of section
+6.2 are of that order. The 62 fewer within the ingress units and the rest
+follow from the layout, which differs from the clock tree on. Nothing
+fails, since the sign-off reads these inputs at +17.3 ps at FF and +39.8 ps
+at SS.
+
+6.5 SLVT share
+--------------
+
+The SLVT cells of both layouts are counted by stage below. From the clock
+tree on, each count includes the SLVT buffers of the clock trees (971 in
+both routed layouts).
+
+.. table:: SLVT cells by stage
+
+   ==================== ====================== ======================
+   Stage                First                  Rebuilt
+   ==================== ====================== ======================
+   Detailed placement   6,978 of 61,179        6,978 of 61,179
+   Clock tree           7,132 of 64,526        2,708 of 64,346
+   Global route         5,530 of 65,675        3,566 of 65,551
+   Routed               5,528 of 66,507 (8.3%) 3,566 of 66,527 (5.4%)
+   ==================== ====================== ======================
+
+The share falls in the setup repair of the clock tree stage, which sizes
+all cells together for slack and area. Under the router's own reading the
+egress output ``qout0_valid``, whose setup that reading takes 12 to 32 ps
+under the sign-off, stayed short of the repair's aim after buffering
+(+14.3 ps, one end) and was the worst end to the last step. Under the new
+reading no end was short after buffering (+40.9 ps). The
+repair then changed the threshold of 11,815 cells instead of 7,045 and left
+2,708 SLVT cells instead of 7,132. The global route stage raised the count
+by 858 in the rebuilt layout and lowered it by 1,602 in the first. Why a
+short port end keeps SLVT cells on register paths was not examined.
+
+Each SLVT cell of the routed layouts was counted to the worst setup path
+through its output over all scenes, as the hold report counts hold cells.
+The counts are listed below. The cells that left SLVT lie on register
+paths, most in the release queues, and the port paths keep theirs.
+
+.. table:: SLVT cells of the routed layouts by path
+
+   ======================================= ======== ========
+   Path                                    First    Rebuilt
+   ======================================= ======== ========
+   Clock trees                             971      971
+   To registers of ``g_dest[*].u_release`` 2,578    1,424
+   To registers of ``g_dest[*].u_board``   535      294
+   To registers of ``u_regs``              259      142
+   To registers of ``g_dest[*].u_stage``   228      140
+   To registers of ``g_dest[*].u_egress``  212      33
+   To registers of other units             146      34
+   To output ports                         549      523
+   From input ports                        50       5
+   Total                                   5,528    3,566
+   ======================================= ======== ========
+
+Setup did not pay for it. The sign-off read +5.7 ps on the first layout and
++6.0 ps on the rebuilt one, both on ``qout3_credit``, and leakage at TT fell
+from 2.756 mW to 2.739 mW (runs fast-first and fast-signoff).
+
+6.6 Plan for a later release
+----------------------------
+
+Two changes to the reading would take out the AHB cells and the extra
+input cells. Neither was made here, and no flow script, constraint or
+layout was changed.
+
+* Output hold delays keep their reference pin, so that only output setup
+  delays become plain delays. In the global route run of section 6.3 this
+  left the AHB outputs without delay cells. Output hold at SS would then
+  follow the SS latency. The router's own hold reading of the AHB outputs
+  lies within 0.4 ps of the sign-off at FF, but that of the quad ingress,
+  ticket and egress outputs lies 6 to 19 ps under it (section 3), so the
+  port slack check would need its own limit for output hold.
+* Input hold delays take the register that the router picks over both
+  corners. By section 6.4 they would then read 0.4 to 0.6 ps above the
+  sign-off at FF and 0.8 to 1.1 ps at SS, inside the check's 2 ps, and the
+  check would compare input hold at SS as well.
+
+6.7 Not covered
+---------------
+
+* The first layout is a rebuild. Its sign-off was not run again, so its
+  sign-off figures are those of run fast-first.
+* The rule by which the router's hold repair pads ends that meet the
+  margin is not documented, and why the plain output hold delay draws it
+  was not found. The padding was turned off in one global route run only.
+* Why the repair keeps SLVT cells on register paths while a port end is
+  short was not examined.
+* The first plan was tried in the global route stage from the rebuilt
+  clock tree database only, and the second not at all. Its figures are
+  those of the router's own reading in section 6.4. No layout was built
+  with either.
+* Hold at TT was not examined.
