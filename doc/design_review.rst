@@ -303,8 +303,12 @@ their cover are listed below.
                                                                    about two pages. The release history and the
                                                                    closed items moved to the release notes,
                                                                    whose figures name their runs.
-   L2   minor     The hold cells of ``fred_fast`` moved against    The cause is stated in the run record. No     Run record fast-port-slack (cause of the
-                  ``fred`` in run signoff-130 (67 on port pins     layout changes.                               moved hold cells)
-                  against none, 154 on macro pins against 106)
-                  with no stated cause.
+   L2   minor     Between the first and the rebuilt layout of      The cause is stated in the run record. Under  Run record fast-port-slack, section 6 (the
+                  ``fred_fast`` the hold cells rose from 3,282 to  the new port reading the hold repair padded   first layout rebuilt and single stages run
+                  3,402, 67 of them on port pins where ``fred``    the 34 AHB outputs, which already held 42.9   under each reading)
+                  has none, and the SLVT share fell from 8.3% to   ps or more, and the ingress inputs read about
+                  5.4%, with no stated cause.                      3 ps low at SS. The tree stage's setup repair
+                                                                   left 4,424 fewer SLVT cells. The fix is
+                                                                   planned for a later release, and no layout
+                                                                   changed.
    ==== ========= ================================================ ============================================= ==============================================
