@@ -157,7 +157,10 @@ proc port_delay_at_signoff_reference {command words} {
 }
 
 # The register nearest the mean arrival at the corner, as the sign-off
-# chooses it, and its early or late arrival there
+# chooses it, and its early or late arrival there. The router's arrival
+# helper does not see the macros as macros and counts their clock pins
+# among the sinks, which the sign-off leaves out, so a level that sets
+# port_reference_macros to 0 drops them here.
 proc signoff_reference {clock side} {
   if {[dict exists $::port_reference_registers $clock $side]} {
     return [dict get $::port_reference_registers $clock $side]
@@ -170,6 +173,9 @@ proc signoff_reference {clock side} {
     error "no register of $clock is timed in scene $scene"
   }
   set pins [dict get $sinks $scene]
+  if {!$::port_reference_macros} {
+    set pins [dict filter $pins script {pin time} {expr {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]}}]
+  }
   set mean [::clock_arrival::mean $pins]
   set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
   set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]

@@ -209,6 +209,10 @@ set timing_corners     {ss SS ff FF}
 # (signoff).
 set port_reference     pin
 
+# fred_fast counts the macros' clock pins among the registers whose mean
+# arrival picks the reference, as it was released.
+set port_reference_macros 1
+
 # ============================================================================
 # Clock tree
 # ============================================================================

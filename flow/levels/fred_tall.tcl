@@ -62,3 +62,7 @@ set spare_site_script  flow/tall/spare_sites.tcl
 # ============================================================================
 
 set port_reference     signoff
+
+# The reference register is chosen among the registers alone, without the
+# macros' clock pins, as the sign-off chooses it.
+set port_reference_macros 0
