@@ -21,7 +21,8 @@ CROSSINGS_CONGESTION ?= $(wildcard $(dir $(CROSSINGS_DB))../reports/global_route
 
 CONGESTION_MAP_SCALE := 2
 
-.PHONY: tall-crossings tall-crossings-fault tall-congestion-map tall-congestion-map-fred
+.PHONY: tall-crossings tall-crossings-fault tall-congestion-map tall-congestion-map-fred tall-row-crossings \
+        tall-margin
 
 # ============================================================================
 # Crossings
@@ -80,3 +81,28 @@ tall-congestion-map:
 tall-congestion-map-fred:
 	@test -s $(CROSSINGS_FRED_MAP) || { echo "congestion map: $(CROSSINGS_FRED_MAP) is missing or empty"; exit 1; }
 	$(call congestion_picture,$(CROSSINGS_FRED_MAP),doc/images/tall_gr_fred_congestion.png)
+
+# ============================================================================
+# Release figures
+# ============================================================================
+
+# The counts of both levels at global route for the release notes: the tall
+# rows band by band and fred's single row, into the tall build's reports.
+CROSSINGS_FRED_REPORT := $(TALL_DIR)/reports/crossings_fred.rpt
+
+tall-row-crossings:
+	$(MAKE) --no-print-directory tall-crossings CROSSINGS_DB=$(TALL_DIR)/layout/8_global_route.odb
+	$(MAKE) --no-print-directory tall-crossings CROSSINGS_DB=$(CROSSINGS_FRED_DB) CROSSINGS_FORM=row CROSSINGS_GRADE=fred \
+	  CROSSINGS_REPORT=$(CROSSINGS_FRED_REPORT) CROSSINGS_MAP=$(CROSSINGS_FRED_MAP) \
+	  CROSSINGS_LOG=$(TALL_DIR)/logs/crossings_fred.log
+
+# Setup endpoints by structure of both routed layouts, each timed on the SS
+# parasitics of its own sign-off. The sign-offs must have run, since the
+# histograms read their extraction and never make it.
+TALL_MARGIN_DIR := $(TALL_DIR)/margin
+
+tall-margin:
+	$(MAKE) --no-print-directory margin-base MARGIN_DB= MARGIN_DEF=build/flow/final/$(TOP).def \
+	  MARGIN_SPEF=build/signoff-full/parasitics/SS.spef MARGIN_BASE=fred MARGIN_DIR=$(TALL_MARGIN_DIR)
+	$(MAKE) --no-print-directory margin-grade MARGIN_DB= MARGIN_DEF=$(TALL_DIR)/final/$(TOP).def \
+	  MARGIN_SPEF=build/signoff-tall/parasitics/SS.spef MARGIN_GRADE=fred_tall MARGIN_DIR=$(TALL_MARGIN_DIR)
