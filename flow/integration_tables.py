@@ -21,6 +21,7 @@ LEVELS = (
 )
 NAMES = [level[0] for level in LEVELS]
 GRADE = ("fred_fast", "signoff-fast", "fast", "fast/scan")
+TALL = ("fred_tall", "signoff-tall", "tall", "tall/scan")
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk_core", "clk_fabric")
 MODES = ("func", "scan")
@@ -229,20 +230,20 @@ def read_top(path):
 # ============================================================================
 
 class Build:
-    def __init__(self, root, hold):
+    def __init__(self, root, hold, extra=()):
         self.root = root
         self.hold = hold
         self.outside = os.path.realpath(hold) != os.path.realpath(root)
         self.cache = {}
         self.signoff = {}
-        for name, signoff, _, _ in LEVELS:
+        for name, signoff, _, _ in LEVELS + tuple(extra):
             self.signoff[name] = SignOff(self.path(f"{signoff}/report.json"), name)
 
     def path(self, relative):
         return os.path.join(self.root, relative)
 
     def level(self, name):
-        return next(level for level in LEVELS + (GRADE,) if level[0] == name)
+        return next(level for level in LEVELS + (GRADE, TALL) if level[0] == name)
 
     def grade_signoff(self):
         return self.cached(("signoff", GRADE[0]),
@@ -355,9 +356,9 @@ class Writer:
 # Tables
 # ============================================================================
 
-def verdicts(build):
+def verdicts(build, names=NAMES):
     body = []
-    for name, _, layout, _ in LEVELS:
+    for name in names:
         signoff = build.signoff[name]
         statuses = [check.get("status") for check in signoff.report["checks"].values()]
         for check, status in zip(signoff.report["checks"], statuses):
@@ -380,7 +381,7 @@ def verdicts(build):
               "Floorplan faults", "Shift wrong, unknown"], body)]
 
 
-def handoff(build):
+def handoff(build, names=NAMES):
     rows = [("Abstract size (um)", lambda name: build.handoff(name).value("abstract size (um)").group(1)),
             ("Die size (um)", lambda name: build.handoff(name).value("die size (um)").group(1)),
             ("Abstract pins", lambda name: build.handoff(name).value("abstract pins").group(1)),
@@ -394,17 +395,17 @@ def handoff(build):
     for corner in CORNERS:
         rows.append((f"Top slacks at {corner}, largest difference",
                      lambda name, corner=corner: "{count}, {worst:.2f} ps".format(**build.top(name, corner))))
-    tolerance = {build.top(name, corner)["tolerance"] for name in NAMES for corner in CORNERS}
+    tolerance = {build.top(name, corner)["tolerance"] for name in names for corner in CORNERS}
     if len(tolerance) != 1:
         raise Missing(f"the small-top reports use tolerances {sorted(tolerance)}")
-    body = [[label] + [value(name) for name in NAMES] for label, value in rows]
+    body = [[label] + [value(name) for name in names] for label, value in rows]
     return [("The hand-off check of each level in RUN gave the figures below (handoff_check.rpt). "
              "The top slacks are counted at each corner with their largest difference from the flat "
              "sign-off (handoff_top_SS.rpt and its twins).",
-             "Hand-off check", ["Figure"] + NAMES, body)]
+             "Hand-off check", ["Figure"] + list(names), body)]
 
 
-def outline(build):
+def outline(build, names=NAMES):
     def die(name):
         signoff = build.signoff[name]
         return f"{signoff.figure('die_width_um'):.3f} x {signoff.figure('die_height_um'):.3f}"
@@ -420,9 +421,9 @@ def outline(build):
             ("Macro area (um2)", lambda name: fixed(build.signoff[name].figure("macro_area_um2"), 1)),
             ("Cell area (um2)", lambda name: fixed(build.signoff[name].figure("cell_area_um2"), 1)),
             ("Utilization", lambda name: f"{build.signoff[name].figure('utilisation_pct'):.2f}%")]
-    body = [[label] + [value(name) for name in NAMES] for label, value in rows]
+    body = [[label] + [value(name) for name in names] for label, value in rows]
     return [("The outline and areas of each level in RUN are listed below, from the sign-off "
-             "(report.json).", "Outline", ["Figure"] + NAMES, body)]
+             "(report.json).", "Outline", ["Figure"] + list(names), body)]
 
 
 def layout(build):
@@ -453,9 +454,9 @@ def layout(build):
              "(report.json).", "Routing, DRC and LVS", ["Figure"] + NAMES, body)]
 
 
-def ir(build):
+def ir(build, names=NAMES):
     body = []
-    for name in NAMES:
+    for name in names:
         signoff = build.signoff[name]
         for rail in ("VDD", "VSS"):
             found = signoff.item("ir", f"drop/{rail}",
@@ -468,18 +469,18 @@ def ir(build):
              "Static IR drop", ["Level", "Rail", "Drop", "mV", "Limit", "Feed points", "Worst point"], body)]
 
 
-def power_run(build):
+def power_run(build, names=NAMES):
     """Bench run, mode and corner of the power of every level."""
     runs = {build.signoff[name].item("power", "total", r"^[\d.]+ mW on the run (\S+), mode (\w+), corner (\w+)$")
-            .groups() for name in NAMES}
+            .groups() for name in names}
     if len(runs) != 1:
         raise Missing(f"the levels' power comes from different runs: {sorted(runs)}")
     return runs.pop()
 
 
-def power(build):
+def power(build, names=NAMES):
     body = []
-    for name in NAMES:
+    for name in names:
         signoff = build.signoff[name]
         body.append([name] + [fixed(signoff.figure(key), 2) for key in
                               ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
@@ -487,7 +488,7 @@ def power(build):
     for row in body:
         if abs(sum(float(cell.replace(",", "")) for cell in row[2:6]) - float(row[1].replace(",", ""))) > 0.02:
             raise Missing(f"{row[0]}: the power groups do not add up to the total {row[1]} mW")
-    test, mode, corner = power_run(build)
+    test, mode, corner = power_run(build, names)
     return [(f"The power of each level in RUN is listed below in mW, at corner {corner} in mode {mode} "
              f"with the activity of the bench run {test} (report.json). The total is the sum of the "
              f"clock tree, sequential, combinational and macro groups, and the leakage is part of it.",
@@ -538,9 +539,9 @@ def insertion(build):
              "Insertion delay (ps)", ["Level", "Clock", "Corner", "Shortest", "Longest", "Mean"], body)]
 
 
-def skew(build):
+def skew(build, names=NAMES):
     body = []
-    for name in NAMES:
+    for name in names:
         for clock in CLOCKS:
             for mode in MODES:
                 values = [port_skew(build, name, mode, corner, clock) for corner in CORNERS]
@@ -550,9 +551,9 @@ def skew(build):
              "budgets.", "Skew at the port registers (ps)", ["Level", "Clock", "Mode", "SS", "TT", "FF"], body)]
 
 
-def slew(build):
+def slew(build, names=NAMES):
     body = []
-    for name in NAMES:
+    for name in names:
         signoff = build.signoff[name]
         clock = signoff.item("clocks", "slew/func/TT",
                              r"^([\d.]+) ps \(at most ([\d.]+)\), (\S+); \d+ of (\d+) pins over$")
@@ -568,15 +569,15 @@ def slew(build):
              body)]
 
 
-def chains(build):
-    scans = {name: build.scan(name) for name in NAMES}
-    numbers = sorted(scans["fred"]["chains"])
-    for name in NAMES:
+def chains(build, names=NAMES):
+    scans = {name: build.scan(name) for name in names}
+    numbers = sorted(scans[names[0]]["chains"])
+    for name in names:
         if sorted(scans[name]["chains"]) != numbers:
-            raise Missing(f"{name}: the scan shift report holds other chains than that of fred")
-    lengths = [[str(chain)] + [str(scans[name]["chains"][chain]["flops"]) for name in NAMES] for chain in numbers]
+            raise Missing(f"{name}: the scan shift report holds other chains than that of {names[0]}")
+    lengths = [[str(chain)] + [str(scans[name]["chains"][chain]["flops"]) for name in names] for chain in numbers]
     mixed = []
-    for name in NAMES:
+    for name in names:
         for chain in numbers:
             entry = scans[name]["chains"][chain]
             if len(entry["clocks"]) > 1 or entry["lockup"]:
@@ -585,7 +586,7 @@ def chains(build):
                 mixed.append([name, str(chain)] + [str(entry["clocks"].get(clock, 0)) for clock in CLOCKS]
                              + [f"``{entry['lockup']}``"])
     shift = []
-    for name in NAMES:
+    for name in names:
         scan = scans[name]
         flops = [entry["flops"] for entry in scan["chains"].values()]
         results = scan["results"].values()
@@ -594,7 +595,7 @@ def chains(build):
                       str(sum(result[1] for result in results)), str(sum(result[2] for result in results))])
     return [("The flip-flops on each chain in RUN are listed below, from the scan shift check of the "
              "final netlist of each level (scan_shift.rpt).",
-             "Scan chain lengths (flip-flops)", ["Chain"] + NAMES, lengths),
+             "Scan chain lengths (flip-flops)", ["Chain"] + list(names), lengths),
             ("The chains that hold flip-flops of both clocks are listed below with the lockup latch "
              "between the two parts, from the same reports of RUN.",
              "Chains of both clocks", ["Level", "Chain"] + list(CLOCKS) + ["Lockup latch"], mixed),
@@ -857,6 +858,62 @@ def metal(build):
              [list(row) for row in rows])]
 
 
+# ============================================================================
+# fred_tall
+# ============================================================================
+
+# Every table but the verdicts puts fred beside the level. A build without
+# the level leaves these blocks as they stand (--tall no).
+def titled(tables, title):
+    return [(intro, title, header, body) for intro, _, header, body in tables]
+
+
+def tall_verdicts(build):
+    return titled(verdicts(build, [TALL[0]]), "Verdicts of fred_tall")
+
+
+def tall_handoff(build):
+    return titled(handoff(build, ["fred", TALL[0]]), "Hand-off check of fred and fred_tall")
+
+
+def tall_outline(build):
+    return titled(outline(build, ["fred", TALL[0]]), "Outline of fred and fred_tall")
+
+
+def tall_supply(build):
+    names = ["fred", TALL[0]]
+    drop, = ir(build, names)
+    used, = power(build, names)
+    corner = power_run(build, names)[2]
+    return [(drop[0], "Static IR drop of fred and fred_tall", drop[2], drop[3]),
+            (used[0], f"Power of fred and fred_tall at {corner} (mW)", used[2], used[3])]
+
+
+def tall_clocks(build):
+    names = ["fred", TALL[0]]
+    spread, = skew(build, names)
+    slews, = slew(build, names)
+    return [(spread[0], "Skew at the port registers of fred and fred_tall (ps)", spread[2], spread[3]),
+            (slews[0], "Slew of fred and fred_tall (ps)", slews[2], slews[3])]
+
+
+def tall_chains(build):
+    lengths, mixed, shift = chains(build, ["fred", TALL[0]])
+    return [(lengths[0], "Scan chain lengths of fred and fred_tall (flip-flops)", lengths[2], lengths[3]),
+            (mixed[0], "Chains of both clocks, fred and fred_tall", mixed[2], mixed[3]),
+            (shift[0], "Scan shift of fred and fred_tall", shift[2], shift[3])]
+
+
+TALL_BLOCKS = {
+    "tall-verdicts": tall_verdicts,
+    "tall-handoff": tall_handoff,
+    "tall-outline": tall_outline,
+    "tall-supply": tall_supply,
+    "tall-clocks": tall_clocks,
+    "tall-chains": tall_chains,
+}
+
+
 BLOCKS = {
     "verdicts": verdicts,
     "handoff": handoff,
@@ -883,7 +940,8 @@ BLOCKS = {
 # Document
 # ============================================================================
 
-def rewrite(doc, blocks, begin=BEGIN, end=END):
+def rewrite(doc, blocks, begin=BEGIN, end=END, kept=()):
+    """Blocks named in kept may stand in the document and are left as they are."""
     text = read_text(doc).split("\n")
     places = {}
     open_name = None
@@ -893,7 +951,7 @@ def rewrite(doc, blocks, begin=BEGIN, end=END):
             name = stripped[len(begin):].strip()
             if open_name is not None:
                 raise Missing(f"{doc}:{index + 1}: block '{name}' begins inside block '{open_name}'")
-            if name not in blocks or name in places:
+            if name not in blocks and name not in kept or name in places:
                 raise Missing(f"{doc}:{index + 1}: block '{name}' is unknown or given twice")
             open_name, places[name] = name, [index, None]
         elif stripped.startswith(end):
@@ -910,9 +968,20 @@ def rewrite(doc, blocks, begin=BEGIN, end=END):
     output = []
     last = 0
     for name, (begin, end) in sorted(places.items(), key=lambda entry: entry[1][0]):
-        output += text[last:begin + 1] + [""] + blocks[name] + [""]
-        last = end
+        if name in blocks:
+            output += text[last:begin + 1] + [""] + blocks[name] + [""]
+            last = end
     return "\n".join(output + text[last:])
+
+
+def run_names(run, commit):
+    """A run name and a commit hash, or the word pending before the release run."""
+    return re.match(r"^[\w.-]+$", run) and re.match(r"^([0-9a-f]{7,40}|pending)$", commit)
+
+
+def tall_option(parser):
+    parser.add_argument("--tall", choices=("yes", "no"), default="yes",
+                        help="no for a build made before fred_tall, whose blocks are then left as they are")
 
 
 def main():
@@ -922,16 +991,19 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--doc", required=True)
+    tall_option(parser)
     options = parser.parse_args()
 
-    if not re.match(r"^[\w.-]+$", options.run) or not re.match(r"^[0-9a-f]{7,40}$", options.commit):
+    if not run_names(options.run, options.commit):
         print(f"integration tables: run '{options.run}' or commit '{options.commit}' is not a run name and a hash")
         return 1
     writer = Writer(options.run, options.commit)
+    makers = dict(BLOCKS, **TALL_BLOCKS) if options.tall == "yes" else BLOCKS
+    kept = () if options.tall == "yes" else tuple(TALL_BLOCKS)
     try:
-        build = Build(options.build, options.hold or options.build)
-        blocks = {name: writer.block(make(build)) for name, make in BLOCKS.items()}
-        text = rewrite(options.doc, blocks)
+        build = Build(options.build, options.hold or options.build, (TALL,) if options.tall == "yes" else ())
+        blocks = {name: writer.block(make(build)) for name, make in makers.items()}
+        text = rewrite(options.doc, blocks, kept=kept)
     except Missing as error:
         print(f"integration tables: {error}")
         return 1
@@ -941,7 +1013,8 @@ def main():
     with open(partial, "w", encoding="utf-8") as handle:
         handle.write(text)
     os.replace(partial, options.doc)
-    print(f"integration tables: {len(blocks)} blocks of {writer.tag} from {options.build}, {options.doc}")
+    left = ", the blocks of fred_tall left as they were" if kept else ""
+    print(f"integration tables: {len(blocks)} blocks of {writer.tag} from {options.build}, {options.doc}{left}")
     return 0
 
 

@@ -18,6 +18,7 @@ CASES = {
     "signoff": ("build", "signoff-eco/report.json", "no check 'clocks'"),
     "layout":  ("build", "eco/reports/eco_place.rpt", "no line 'cells added'"),
     "hold":    ("hold", "metal/reports/hold_cells.rpt", "no section 'HB cells by load'"),
+    "tall":    ("build", "signoff-tall/report.json", "no check 'ir'"),
 }
 
 
@@ -46,6 +47,10 @@ def broken(case, text):
         return "".join(line for line in text.splitlines(True) if not line.startswith("cells added"))
     if case == "hold":
         return re.sub(r"(?ms)^HB cells by load.*?\n\n", "", text)
+    if case == "tall":
+        report = json.loads(text)
+        del report["checks"]["ir"]
+        return json.dumps(report, indent=1)
     raise ValueError(case)
 
 
