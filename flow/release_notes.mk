@@ -10,6 +10,7 @@ RELEASE_HOLD    ?= $(INTEGRATION_HOLD)
 RELEASE_RECORDS ?= runs
 RELEASE_README  ?= README.rst
 RELEASE_NOTES   ?= doc/release_notes.rst
+RELEASE_TALL    ?= $(INTEGRATION_TALL)
 
 .PHONY: release-notes release-notes-fault
 
@@ -20,7 +21,7 @@ RELEASE_NOTES   ?= doc/release_notes.rst
 release-notes:
 	@test -n "$(RUN)" -a -n "$(RUN_COMMIT)" || { echo "release notes: give RUN and RUN_COMMIT"; exit 1; }
 	$(PYTHON) flow/release_notes.py --build $(RELEASE_BUILD) --hold $(RELEASE_HOLD) --records $(RELEASE_RECORDS) \
-	  --run $(RUN) --commit $(RUN_COMMIT) --readme $(RELEASE_README) --notes $(RELEASE_NOTES)
+	  --run $(RUN) --commit $(RUN_COMMIT) --tall $(RELEASE_TALL) --readme $(RELEASE_README) --notes $(RELEASE_NOTES)
 
 # ============================================================================
 # Fault cases
@@ -31,7 +32,7 @@ release-notes:
 # if the generator then fails, names what is missing and leaves its copies
 # of both documents as they were. The unbroken copy must pass first.
 RELEASE_FAULT  := build/fault/release
-RELEASE_FAULTS := signoff floorplan hold record
+RELEASE_FAULTS := signoff floorplan hold record $(if $(filter yes,$(RELEASE_TALL)),tall)
 
 release-notes-fault:
 	@mkdir -p $(RELEASE_FAULT)
@@ -42,7 +43,7 @@ release-notes-fault:
 	    --records $(RELEASE_RECORDS) --out $$work --case $$case) || { echo "$$message"; status=1; continue; }; \
 	  cp $(RELEASE_README) $$work/README.rst; cp $(RELEASE_NOTES) $$work/release_notes.rst; \
 	  $(PYTHON) flow/release_notes.py --build $$work/build --hold $$work/hold --records $$work/records \
-	    --run fault-$$case --commit 0000000 --readme $$work/README.rst --notes $$work/release_notes.rst \
+	    --run fault-$$case --commit 0000000 --tall $(RELEASE_TALL) --readme $$work/README.rst --notes $$work/release_notes.rst \
 	    > $$work/output.txt 2>&1; result=$$?; \
 	  sed 's/^/  /' $$work/output.txt; \
 	  if [ $$case = none ]; then \

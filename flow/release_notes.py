@@ -9,15 +9,16 @@ import os
 import re
 import sys
 
-from integration_tables import (GRADE, HOLD_LOADS, Build, Missing, Writer, count, fixed, frozen_layers, grade,
-                                port_skew, ps, read_text, rewrite, signed_ps, trimmed_ps)
+from integration_tables import (CORNERS, GRADE, HOLD_LOADS, MODES, TALL, Build, Figures, Missing, Writer, count,
+                                fixed, frozen_layers, grade, port_skew, ps, read_text, rewrite, run_names,
+                                signed_ps, tall_option, trimmed_ps, worst_path)
 
 BEGIN = ".. release-table begin "
 END = ".. release-table end "
 SOURCE = "make release-notes with flow/release_notes.py"
 NAMES = ["fred", "fred_eco", "fred_metal", GRADE[0]]
 THROTTLED = ("fred_eco", "fred_metal")
-FLOORPLANNED = ("fred", GRADE[0])
+FLOORPLANNED = ("fred", GRADE[0], TALL[0])
 
 # The level whose final DEF the sign-off's frozen check holds each level to
 FROZEN_AGAINST = {"fred_eco": "fred", "fred_metal": "fred_eco", GRADE[0]: "fred"}
@@ -99,36 +100,38 @@ def chain_span(build, name):
 
 
 # Each row: target, the specification's limit, the levels it applies to and
-# its figure
+# its figure. fred_tall counts among every level where the build holds it.
+EVERY = "every level"
+
 TARGETS = [
-    ("Period of clk_core", "", NAMES,
+    ("Period of clk_core", "", EVERY,
      lambda build, name: f"{trimmed_ps(signoff(build, name).figure('period_clk_core_ns'))} ps"),
-    ("Sustained workload", ">= 3.6 quads/c", NAMES,
+    ("Sustained workload", ">= 3.6 quads/c", EVERY,
      lambda build, name: f"{signoff(build, name).figure('bench_quads_per_cycle'):.3f}"),
-    ("Idle latency", "<= 8 cycles", NAMES,
+    ("Idle latency", "<= 8 cycles", EVERY,
      lambda build, name: count(signoff(build, name).figure("bench_idle_latency_cycles"))),
-    ("Throttled workload, LIMIT 8", "<= 2.0, -5%", NAMES,
+    ("Throttled workload, LIMIT 8", "<= 2.0, -5%", EVERY,
      lambda build, name: f"{signoff(build, name).figure('bench_throttled_quads_per_cycle'):.3f}"
      if name in THROTTLED else "none"),
-    ("Cells from synthesis", "<= 100,000", NAMES,
+    ("Cells from synthesis", "<= 100,000", EVERY,
      lambda build, name: count(signoff(build, name).figure("synth_cells"))),
-    ("Setup, func SS, routed", ">= 0", NAMES,
+    ("Setup, func SS, routed", ">= 0", EVERY,
      lambda build, name: f"{signed_ps(signoff(build, name).figure('setup_slack_func_SS_ns'))} ps"),
-    ("Hold, worst mode and corner", ">= 0", NAMES,
+    ("Hold, worst mode and corner", ">= 0", EVERY,
      lambda build, name: f"{signed_ps(signoff(build, name).figure('hold_slack_ns'))} ps"),
-    ("Port-register skew, func SS", "<= 30 ps", NAMES,
+    ("Port-register skew, func SS", "<= 30 ps", EVERY,
      lambda build, name: f"{ps(float(port_skew_of(build, name)))} ps"),
-    ("Clock-pin slew at TT", "<= 60 ps", NAMES,
+    ("Clock-pin slew at TT", "<= 60 ps", EVERY,
      lambda build, name: f"{fixed(signoff(build, name).figure('clock_slew_ps'), 1)} ps"),
-    ("SLVT share, routed", "<= 25%", NAMES,
+    ("SLVT share, routed", "<= 25%", EVERY,
      lambda build, name: routed_check(build, name).value("SLVT share", r"^([\d.]+) %").group(1) + "%"),
     ("Utilization at floorplan", "52%, fast <= 55%", FLOORPLANNED,
      lambda build, name: build.figures(name, "reports/floorplan.rpt").value(
          "utilization", r"^([\d.]+) %$").group(1) + "%"),
-    ("Hold cells", "<= 4,000", NAMES,
+    ("Hold cells", "<= 4,000", EVERY,
      lambda build, name: count(build.hold_cells(name)["total"])),
-    ("Scan chains, flops", "16, within 10%", NAMES, chain_span),
-    ("Spare groups, farthest cell", "<= 25 um", NAMES, spares),
+    ("Scan chains, flops", "16, within 10%", EVERY, chain_span),
+    ("Spare groups, farthest cell", "<= 25 um", EVERY, spares),
     ("Frozen cells in place (ECO)", ">= 97%", ("fred_eco",),
      lambda build, name: build.figures(name, "reports/retention.rpt").value(
          "kept share", r"^([\d.]+) %").group(1) + "%"),
@@ -137,16 +140,16 @@ TARGETS = [
     ("Metal change, layers held", "", ("fred_metal",), lambda build, name: metal_layers(build, name, "M")),
     ("Metal change, vias held", "", ("fred_metal",), lambda build, name: metal_layers(build, name, "V")),
     ("Outline, pins, pin order", "frozen", tuple(FROZEN_AGAINST), frozen_as),
-    ("Die area", "<= 31,516 um2", NAMES,
+    ("Die area", "<= 31,516 um2", EVERY,
      lambda build, name: f"{fixed(signoff(build, name).figure('die_area_um2'), 0)} um2"),
-    ("Router and deck DRC, LVS", "clean", NAMES, clean),
-    ("Static IR drop (estimate)", "<= 2% per rail", NAMES,
+    ("Router and deck DRC, LVS", "clean", EVERY, clean),
+    ("Static IR drop (estimate)", "<= 2% per rail", EVERY,
      lambda build, name: f"{fixed(signoff(build, name).figure('ir_drop_pct'), 2)}%"),
-    ("Power at TT (estimate)", "", NAMES,
+    ("Power at TT (estimate)", "", EVERY,
      lambda build, name: f"{fixed(signoff(build, name).figure('power_mw'), 2)} mW"),
-    ("Mutants caught, all, control", "26/30, 14/20", NAMES,
+    ("Mutants caught, all, control", "26/30, 14/20", EVERY,
      lambda build, name: f"{caught(build, name, 'all')}, {caught(build, name, 'control')}"),
-    ("Coverage, lines / branches", ">= 90%", NAMES,
+    ("Coverage, lines / branches", ">= 90%", EVERY,
      lambda build, name: "{:g}% / {:g}%".format(signoff(build, name).figure("lines_percent"),
                                                signoff(build, name).figure("branches_percent"))),
 ]
@@ -159,13 +162,17 @@ def port_skew_of(build, name):
     return port_skew(build, name, "func", "SS", "clk_core")[0]
 
 
-def targets(build):
-    body = [[label, limit] + [value(build, name) if name in levels else "" for name in NAMES]
+def targets(build, names):
+    def applies(name, levels):
+        return levels == EVERY or name in levels
+
+    body = [[label, limit] + [value(build, name) if applies(name, levels) else "" for name in names]
             for label, limit, levels, value in TARGETS]
-    return [("The targets of the specification and the results of the four levels in RUN are listed "
+    number = {4: "four", 5: "five"}[len(names)]
+    return [(f"The targets of the specification and the results of the {number} levels in RUN are listed "
              "below, from the sign-off and the project's checks of each level. A blank cell does not "
              "apply to the level.",
-             "Targets and results", ["Target", "Limit"] + NAMES, body)]
+             "Targets and results", ["Target", "Limit"] + names, body)]
 
 
 # ============================================================================
@@ -270,6 +277,157 @@ def release_121(build, records):
 
 
 # ============================================================================
+# fred against fred_tall
+# ============================================================================
+
+def ruled_table(path, heading):
+    """Rows of the first ruled table after the line that begins with heading,
+    each a dict by the header's columns, rows of dashes left out."""
+    lines = read_text(path).splitlines()
+    start = next((index for index, line in enumerate(lines) if line.startswith(heading)), None)
+    if start is None:
+        raise Missing(f"{path}: no section '{heading}'")
+    rules = []
+    for index in range(start + 1, len(lines)):
+        if re.match(r"^=+( +=+)*\s*$", lines[index]):
+            rules.append(index)
+            if len(rules) == 3:
+                break
+        elif not lines[index].strip() and rules:
+            break
+    if len(rules) != 3:
+        raise Missing(f"{path}: the table of section '{heading}' is not closed")
+    spans = [found.span() for found in re.finditer(r"=+", lines[rules[0]])]
+
+    def cells(line):
+        return [line[begin:spans[index + 1][0] if index + 1 < len(spans) else len(line)].strip()
+                for index, (begin, _) in enumerate(spans)]
+
+    header = cells(lines[rules[0] + 1])
+    return header, [dict(zip(header, cells(line))) for line in lines[rules[1] + 1:rules[2]]
+                    if not re.match(r"^-+( +-+)*\s*$", line)]
+
+
+def margin(build, name):
+    """Worst setup endpoint of each structure in the level's histogram."""
+    path = build.path(MARGIN_REPORTS[name])
+    report = Figures(path)
+    if not report.value("layout").group(1).endswith("final/fred.def"):
+        raise Missing(f"{path}: the layout is not a final DEF")
+    if not report.value("parasitics").group(1).endswith(".spef"):
+        raise Missing(f"{path}: the wires are not extracted ones")
+    report.value("constraints", rf"^constraints/func\.sdc, grade {name}$")
+    header, rows = ruled_table(path, "Endpoints by slack bin")
+    worst = next((row for row in rows if row[header[0]] == "worst (ps)"), None)
+    if worst is None:
+        raise Missing(f"{path}: no row 'worst (ps)'")
+    return {group: worst[group] for group in header[1:-1]}
+
+
+def crossings(build, name):
+    """Nets across the staging rows at global route, the cut with most, and
+    the fullest edge over a staging macro by layer."""
+    path = build.path(CROSSING_REPORTS[name])
+    report = Figures(path)
+    if not report.value("layout").group(1).endswith("8_global_route.odb"):
+        raise Missing(f"{path}: the layout is not a global route")
+    header, cuts = ruled_table(path, "1 Nets across the staging row")
+    if not cuts:
+        raise Missing(f"{path}: no cut of a staging row")
+    most = max(cuts, key=lambda cut: int(cut["nets"]))
+    place = f"band {most['band']}, {most['cut']}" if header[0] == "band" else f"{most['cut']} edge"
+    _, tracks = ruled_table(path, "2 Tracks over the staging macros")
+    fullest = {}
+    for row in tracks:
+        fullest[row["layer"]] = max(fullest.get(row["layer"], 0), int(row["most %"]))
+    if not fullest:
+        raise Missing(f"{path}: no track over a staging macro")
+    return {"all": sum(int(cut["nets"]) for cut in cuts), "most": f"{count(most['nets'])} ({place})",
+            "fullest": ", ".join(f"{layer} {fullest[layer]}%" for layer in sorted(fullest))}
+
+
+# Made in the build by make tall-margin and make tall-row-crossings
+MARGIN_REPORTS = {"fred": "tall/margin/margin_base.rpt", TALL[0]: "tall/margin/margin_grade.rpt"}
+CROSSING_REPORTS = {"fred": "tall/reports/crossings_fred.rpt", TALL[0]: "tall/reports/crossings.rpt"}
+
+
+def tall_figures(build, name):
+    report = build.signoff[name]
+    timing = build.path(f"{build.level(name)[1]}/timing")
+    setup = worst_path([f"{timing}/func/SS/setup.rpt"])
+    hold = worst_path([f"{timing}/{mode}/{corner}/hold.rpt" for mode in MODES for corner in CORNERS])
+    if abs(setup[0] - report.figure("setup_slack_func_SS_ns")) > 0.0005:
+        raise Missing(f"{timing}/func/SS/setup.rpt: worst path {setup[0]} is not the figure's")
+    if abs(hold[0] - report.figure("hold_slack_ns")) > 0.0005:
+        raise Missing(f"{timing}: worst hold path {hold[0]} is not the figure's")
+    structures = margin(build, name)
+    crossed = crossings(build, name)
+    layers = [f"M{number}" for number in range(1, 10)]
+    wires = {layer: report.figure(f"wire_length_{layer}_um") for layer in layers}
+    if abs(sum(wires.values()) - report.figure("wire_length_um")) > 1:
+        raise Missing(f"{report.path}: the wire length by layer does not add up to the total")
+    counts = build.hold_cells(name)
+    flops = [chain["flops"] for chain in build.scan(name)["chains"].values()]
+    drops = [report.item("ir", f"drop/{rail}", r"^([\d.]+) %").group(1) for rail in ("VDD", "VSS")]
+    figures = {
+        "Die (um)": f"{report.figure('die_width_um'):.3f} x {report.figure('die_height_um'):.3f}",
+        "Worst setup, func SS": f"{signed_ps(setup[0])} ps",
+        "Setup path, start": f"``{setup[1]}``",
+        "Setup path, end": f"``{setup[2]}``",
+        "Worst hold, both modes, all corners": f"{signed_ps(hold[0])} ps",
+        "Hold path, start": f"``{hold[1]}``",
+        "Hold path, end": f"``{hold[2]}``",
+        **{f"Worst setup of {group}": "over +180 ps" if value == "-" else f"{value} ps"
+           for group, value in structures.items()},
+        "Cells from synthesis": count(report.figure("synth_cells")),
+        "Cell area": f"{count(round(report.figure('cell_area_um2')))} um2",
+        "Utilization at floorplan": build.figures(name, "reports/floorplan.rpt").value(
+            "utilization", r"^([\d.]+) %$").group(1) + "%",
+        "Utilization, routed": f"{fixed(report.figure('utilisation_pct'), 2)}%",
+        "Wire length": f"{count(round(report.figure('wire_length_um')))} um",
+        **{f"on {layer}": f"{count(round(wires[layer]))} um" for layer in layers},
+        "Nets across the staging rows": count(crossed["all"]),
+        "Most at one cut": crossed["most"],
+        "Fullest edge over a staging macro": crossed["fullest"],
+        "SLVT share, routed": routed_check(build, name).value("SLVT share", r"^([\d.]+) %").group(1) + "%",
+        "Power at TT, workload": f"{fixed(report.figure('power_mw'), 2)} mW",
+        "of it leakage": f"{fixed(report.figure('leakage_power_mw'), 3)} mW",
+        "of it clock tree": f"{fixed(report.figure('clock_power_mw'), 2)} mW",
+        "Hold cells (HB)": count(counts["total"]),
+        **{f"on {load} pins": count(counts[load]) for load in HOLD_LOADS},
+        "Port-register skew, func SS": f"{ps(float(port_skew(build, name, 'func', 'SS', 'clk_core')[0]))} ps",
+        "Clock-pin slew at TT": f"{fixed(report.figure('clock_slew_ps'), 1)} ps",
+        "Static IR drop, VDD and VSS": ", ".join(f"{float(drop):.2f}%" for drop in drops),
+        "Scan chains": f"{len(flops)} chains, {min(flops)} to {max(flops)} flops",
+    }
+    return figures
+
+
+def tall(build):
+    base = tall_figures(build, "fred")
+    level = tall_figures(build, TALL[0])
+    if list(base) != list(level):
+        raise Missing("the margin reports of fred and fred_tall hold other structures")
+
+    # Layers and loads that neither level uses are left out.
+    unused = [figure for figure in base if figure.startswith("on ")
+              and base[figure].split()[0] == "0" and level[figure].split()[0] == "0"]
+    body = [[figure, base[figure], level[figure]] for figure in base if figure not in unused]
+    return [("The two layouts of the frozen RTL in RUN are compared below. Setup is read at SS in mode "
+             "func and hold in both modes at every corner, each with the path that limits it, from the "
+             "sign-off (report.json and its timing reports), as are the areas, wire lengths, power, skew, "
+             "slew and IR drop. The worst setup of each structure is that of the endpoint histogram of "
+             "the final DEF on the sign-off's SS parasitics (make tall-margin, margin_base.rpt and "
+             "margin_grade.rpt), whose timer reads the sign-off's slacks within a few ps. The crossings "
+             "count the nets across the staging rows at global route (make tall-row-crossings, "
+             "crossings_fred.rpt and crossings.rpt), fred's single row at its south edge and the rows of "
+             "fred_tall at the west and east macro edges and the gap between the pairs. The SLVT share "
+             "comes from floorplan_check_routed.rpt, the hold cells from hold_cells.rpt and the chains "
+             "from scan_shift.rpt.",
+             "fred and fred_tall", ["Figure", "fred", "fred_tall"], body)]
+
+
+# ============================================================================
 # Documents
 # ============================================================================
 
@@ -282,18 +440,23 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--readme", required=True)
     parser.add_argument("--notes", required=True)
+    tall_option(parser)
     options = parser.parse_args()
 
-    if not re.match(r"^[\w.-]+$", options.run) or not re.match(r"^[0-9a-f]{7,40}$", options.commit):
+    if not run_names(options.run, options.commit):
         print(f"release notes: run '{options.run}' or commit '{options.commit}' is not a run name and a hash")
         return 1
     writer = Writer(options.run, options.commit, SOURCE)
+    with_tall = options.tall == "yes"
     try:
-        build = Build(options.build, options.hold or options.build)
-        readme = rewrite(options.readme, {"targets": writer.block(targets(build), blanks=True)}, BEGIN, END)
-        notes = rewrite(options.notes, {"grades": writer.block(grade(build)),
-                                        "release-121": writer.block(release_121(build, options.records))},
-                        BEGIN, END)
+        build = Build(options.build, options.hold or options.build, (TALL,) if with_tall else ())
+        names = NAMES + [TALL[0]] if with_tall else NAMES
+        readme = rewrite(options.readme, {"targets": writer.block(targets(build, names), blanks=True)}, BEGIN, END)
+        blocks = {"grades": writer.block(grade(build)),
+                  "release-121": writer.block(release_121(build, options.records))}
+        if with_tall:
+            blocks["tall"] = writer.block(tall(build))
+        notes = rewrite(options.notes, blocks, BEGIN, END, kept=() if with_tall else ("tall",))
     except Missing as error:
         print(f"release notes: {error}")
         return 1
@@ -305,7 +468,9 @@ def main():
             handle.write(text)
     for path in (options.readme, options.notes):
         os.replace(path + ".partial", path)
-    print(f"release notes: 3 tables of {writer.tag} from {options.build}, {options.readme}, {options.notes}")
+    left = ", the table of fred_tall left as it was" if not with_tall else ""
+    print(f"release notes: {len(blocks) + 1} tables of {writer.tag} from {options.build}, {options.readme}, "
+          f"{options.notes}{left}")
     return 0
 
 

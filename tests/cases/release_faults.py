@@ -21,6 +21,7 @@ CASES = {
     "floorplan": ("build", "fast/reports/floorplan.rpt", "no line 'utilization'"),
     "hold":      ("hold", "eco/reports/hold_cells.rpt", "no section 'HB cells by load'"),
     "record":    ("records", "signoff-120.rst", "no row 'Static IR drop'"),
+    "tall":      ("build", "tall/margin/margin_grade.rpt", "no row 'worst (ps)'"),
 }
 
 
@@ -35,6 +36,8 @@ def broken(case, text):
         return re.sub(r"(?ms)^HB cells by load.*?\n\n", "", text)
     if case == "record":
         return "".join(line for line in text.splitlines(True) if not line.strip().startswith("Static IR drop"))
+    if case == "tall":
+        return "".join(line for line in text.splitlines(True) if not line.startswith("worst (ps)"))
     raise ValueError(case)
 
 
