@@ -150,6 +150,16 @@ maps were drawn from the counts of this run (``make tall-congestion-map
 tall-congestion-map-fred``). They are not the router's own heat map, which
 was not drawn.
 
+The layout at global route is shown first, with cells, macros and pins and
+without the supply grid. Each band's staging row of four macros stands
+between the ingress and crossbar logic on the west and the scoreboard on
+the east. The picture was drawn from the global-route DEF of commit 18943ad
+by ``flow/picture.tcl``.
+
+.. figure:: ../doc/images/tall_gr_placed.png
+
+   ``fred_tall`` after global route, cells and macros (commit 18943ad)
+
 .. figure:: ../doc/images/tall_gr_congestion.png
 
    ``fred_tall`` after global route, all layers (run tall-first-route)
