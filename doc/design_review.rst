@@ -312,3 +312,29 @@ their cover are listed below.
                                                                    planned for a later release, and no layout
                                                                    changed.
    ==== ========= ================================================ ============================================= ==============================================
+
+8 Release 1.4
+=============
+
+The plan of the tall outline, level ``fred_tall``, was worked through before
+its scripts were written. The cases found and their cover are listed below.
+
+.. table:: Findings of the plan of release 1.4 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   T1   major     With the staging row at the east edge and the    Each band runs from west to east as ingress,  Run tall-first-route (at most 363 nets at one
+                  crossbar and release region west of it, about    crossbar, staging row, release region with    cut, 84% of the free M6 tracks over a macro,
+                  545 nets would cross the row's west edge on M6,  its scoreboard, and egress band, so the       no strip overflow), ``make tall-crossings``
+                  115% of its tracks over the macros, and the      release-to-egress and credit paths cross no   and its fault case, the routed layout of run
+                  band's free height of about 19 um could not take macro. The first global route is judged by    signoff-140
+                  the rest.                                        the crossings by layer and the overflow of
+                                                                   the free strips.
+   T2   minor     The core of ``fred`` turned is 810.6 rows tall.  The outline is frozen in the level's settings Floorplan check of ``fred_tall`` (die
+                  Rounded to 811 rows the die is 141.21 x 223.29   at 2,535 sites by 810 rows, a die of 141.210  31,492.654 um2, utilization 52.08% at
+                  um, 31,531 um2, over the 31,516 um2 of the       x 223.020 um (31,493 um2), and the floorplan  floorplan), ``make
+                  limits.                                          check asserts the die area.                   tall-floorplan-check-fault`` (a die one row
+                                                                                                                 taller fails), the die area goal of run
+                                                                                                                 signoff-140
+   ==== ========= ================================================ ============================================= ==============================================
