@@ -81,3 +81,23 @@ fred_metal,setup_slack_ns,0.037222
 fred_metal,synth_cells,56963
 fred_metal,timed_endpoints,76340
 fred_metal,wire_length_um,585677
+fred_tall,bench_cycles,35524
+fred_tall,bench_idle_latency_cycles,7
+fred_tall,bench_quads_per_cycle,3.861
+fred_tall,bench_random_quads_per_cycle,1.976
+fred_tall,bench_shared_slot_quads_per_cycle,1.057
+fred_tall,bench_window_end_ns,27532.6
+fred_tall,bench_window_start_ns,3361.1
+fred_tall,cell_area_um2,10668.8
+fred_tall,core_area_um2,29937.8
+fred_tall,die_area_um2,31492.7
+fred_tall,excepted_endpoints,202
+fred_tall,exceptions,11
+fred_tall,hold_slack_ns,0.012316
+fred_tall,max_delays_ns,0.889
+fred_tall,period_ns,0.889
+fred_tall,power_mw,53.6114
+fred_tall,setup_slack_ns,0.068643
+fred_tall,synth_cells,57045
+fred_tall,timed_endpoints,76035
+fred_tall,wire_length_um,601135
