@@ -37,8 +37,17 @@ SIGNOFF_DIR     := build/signoff-tall
 TIMING_DIR      := $(BUILD)/signoff-timing
 CHECK_REFERENCE :=
 FLOOR_EXTRA     := flow/tall/pins.tcl
+else ifeq ($(GRADE),fred_rf64)
+BUILD           := build/rf64
+LEVEL_SETTINGS  := flow/levels/fred_rf64.tcl
+LEVEL_DESIGN    := design_rf64.json
+SIGNOFF_DIR     := build/signoff-rf64
+TIMING_DIR      := $(BUILD)/signoff-timing
+CHECK_REFERENCE :=
+FLOOR_EXTRA     := flow/rf64/pins.tcl flow/rf64/read_select.tcl
+RTL_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_rf64.json"))["files"]))')
 else
-$(error GRADE is $(GRADE), not fred, fred_fast or fred_tall)
+$(error GRADE is $(GRADE), not fred, fred_fast, fred_tall or fred_rf64)
 endif
 
 export FLOW_GRADE := $(GRADE)
@@ -64,7 +73,7 @@ FLOW_BASE  := flow/settings.tcl flow/common.tcl flow/extract.tcl $(LEVEL_SETTING
 
 export FLOW_TRIAL
 
-REFERENCE_LIBS := $(shell tclsh flow/kit_files.tcl slow_libs macro_lib 2>/dev/null)
+REFERENCE_LIBS := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl slow_libs macro_lib 2>/dev/null)
 THREADS        := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl flow_threads 2>/dev/null)
 
 include tools/tools.mk
@@ -72,6 +81,7 @@ include tools/tools.mk
 -include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk eco/metal.mk eco/metal_layout.mk checks/mutant_proofs/mutant_proofs.mk
 include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk flow/margin.mk checks/retention/retention.mk flow/fast.mk
 include flow/tall/tall.mk flow/tall/check.mk flow/tall/analysis.mk flow/release_notes.mk
+include flow/rf64/rf64.mk flow/rf64/check.mk flow/rf64/analysis.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
         signoff-timing ci ci-flow equivalence early floorplan-check final-check \
@@ -220,7 +230,7 @@ $(FINAL_DIR)/$(TOP).def: $(LAYOUT_DIR)/10_finish.odb
 
 gds: $(FINAL_DIR)/$(TOP).gds
 
-GDS_LEFS   := $(shell tclsh flow/kit_files.tcl tech_lef cell_lefs macro_lef 2>/dev/null)
+GDS_LEFS   := $(shell FLOW_GRADE=$(GRADE) tclsh flow/kit_files.tcl tech_lef cell_lefs macro_lef 2>/dev/null)
 GDS_CELLS  := $(shell tclsh flow/kit_files.tcl gds_files 2>/dev/null)
 GDS_TECH   := $(shell tclsh flow/kit_files.tcl gds_layer_tech 2>/dev/null)
 GDS_EMPTY  := $(shell tclsh flow/kit_files.tcl gds_allow_empty 2>/dev/null)
@@ -397,7 +407,7 @@ $(ECO_BUILD)/stamps/early.ok: $(ECO_BUILD)/stamps/early.sha $(MACRO_VIEW)
 	@tail -3 $(ECO_LOGS)/early.log
 	cp $< $@
 
-ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal ci-fast ci-tall
+ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal ci-fast ci-tall ci-rf64
 
 # Each fault case breaks a copy of the layout or of the constraints; the
 # target passes only if the check then fails.

@@ -26,7 +26,15 @@ set top_signal_layer   M7
 set target_supply      {M8 M9}
 set allowed_orients    {R0 MY MX R180}
 set slvt_limit         0.25
-set die_area_limit     31516.0
+
+# Macro count and die area limit of fred, where a level names none
+set count_by_master [info exists macro_count]
+if {![info exists macro_count]} {
+  set macro_count 20
+}
+if {![info exists die_area_limit]} {
+  set die_area_limit 31516.0
+}
 
 set stage   $::env(CHECK_STAGE)
 set faults  {}
@@ -45,8 +53,11 @@ if {$stage ni {floorplan placed routed}} {
 if {$outline_target ni {aspect frozen}} {
   error "floorplan check: outline_target is '$outline_target', not aspect or frozen"
 }
-if {$macro_layout ni {row bands}} {
-  error "floorplan check: macro_layout is '$macro_layout', not row or bands"
+if {$macro_layout ni {row bands columns}} {
+  error "floorplan check: macro_layout is '$macro_layout', not row, bands or columns"
+}
+if {$macro_layout eq "columns" && ![info exists column_gap]} {
+  error "floorplan check: macro_layout columns without column_gap"
 }
 
 set_thread_count $flow_threads
@@ -129,10 +140,11 @@ if {$outline_target eq "frozen"} {
     }
   }
   set die_area [area $die]
+  set area_limit [format [expr {$die_area_limit == round($die_area_limit) ? "%.0f" : "%.2f"}] $die_area_limit]
   figure "die (um)" [format "%.3f x %.3f" [microns [$die dx]] [microns [$die dy]]]
-  figure "die area (um2)" [format "%.3f, at most %.0f" $die_area $die_area_limit]
+  figure "die area (um2)" [format "%.3f, at most %s" $die_area $area_limit]
   if {$die_area > $die_area_limit} {
-    fault outline [format "die area %.3f um2, over the specification's %.0f um2" $die_area $die_area_limit]
+    fault outline [format "die area %.3f um2, over the specification's %s um2" $die_area $area_limit]
   }
 }
 
@@ -179,6 +191,28 @@ if {$cells == 0} {
 # Macros
 # ============================================================================
 
+# Every block is of macro_master, macro_count of them in all. Levels that
+# name their count report the blocks by master.
+set masters {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set master [[$inst getMaster] getName]
+  dict incr masters $master
+  if {$master ne $macro_master} {
+    fault macro "[plain [$inst getName]] is a $master, not $macro_master"
+  }
+}
+set found [expr {[dict exists $masters $macro_master] ? [dict get $masters $macro_master] : 0}]
+if {$found != $macro_count} {
+  fault macro "$found macros of $macro_master, $macro_count expected"
+}
+if {$count_by_master} {
+  set counts [lmap {master count} [lsort -stride 2 $masters] { string cat "$count $master" }]
+  figure "macros by master" [expr {[llength $counts] ? [join $counts ", "] : "none"}]
+}
+
+# A staging macro is keyed by destination, pair and half, and in columns by
+# its source as well.
 set staging {}
 set boards  {}
 foreach inst [$block getInsts] {
@@ -188,7 +222,9 @@ foreach inst [$block getInsts] {
     fault macro "$name belongs to no destination"
     continue
   }
-  if {[regexp {u_stage.*u_ram_p(\d)_(lo|hi)} $name -> pair half]} {
+  if {$macro_layout eq "columns" && [regexp {u_stage.*u_ram_p(\d)_(lo|hi).*u_macro_s(\d)} $name -> pair half source]} {
+    dict set staging $dest,$pair,$half,$source $inst
+  } elseif {$macro_layout ne "columns" && [regexp {u_stage.*u_ram_p(\d)_(lo|hi)} $name -> pair half]} {
     dict set staging $dest,$pair,$half $inst
   } elseif {[string match *u_board* $name]} {
     dict set boards $dest $inst
@@ -199,13 +235,32 @@ foreach inst [$block getInsts] {
     fault macro "$name is turned [$inst getOrient]"
   }
 }
-if {[dict size $staging] != 16 || [dict size $boards] != 4} {
-  fault macro "[dict size $staging] staging and [dict size $boards] scoreboard macros, 16 and 4 expected"
+set sources [expr {$macro_layout eq "columns" ? {0 1} : {{}}}]
+set staging_count [expr {16 * [llength $sources]}]
+if {[dict size $staging] != $staging_count || [dict size $boards] != 4} {
+  fault macro "[dict size $staging] staging and [dict size $boards] scoreboard macros, $staging_count and 4 expected"
+}
+for {set dest 0} {$dest < 4} {incr dest} {
+  foreach pair {0 1} {
+    foreach half {lo hi} {
+      foreach source $sources {
+        set key [join [concat $dest $pair $half $source] ,]
+        if {![dict exists $staging $key]} {
+          fault macro "staging macro u_ram_p${pair}_$half[expr {$source eq {} ? {} : " s$source"}] of destination $dest is missing"
+        }
+      }
+    }
+  }
+  if {![dict exists $boards $dest]} {
+    fault macro "scoreboard macro of destination $dest is missing"
+  }
 }
 
 # The destinations take quarters of the core from west to east below a
-# staging row under the north edge (row), or bands of the core from south to
-# north, each with its staging row west of its scoreboard (bands).
+# staging row under the north edge (row, columns), or bands of the core from
+# south to north, each with its staging row west of its scoreboard (bands).
+# In columns each staging memory is a column of two macros, the even
+# source's above the odd one's.
 set quarter     [expr {$core_width / 4.0}]
 set band_height [expr {$core_height / 4.0}]
 
@@ -213,49 +268,80 @@ proc outside_band {box dest} {
   set low [expr {$::core_ly + $dest * $::band_height}]
   expr {[microns [$box yMin]] < $low - 0.01 || [microns [$box yMax]] > $low + $::band_height + 0.01}
 }
+proc outside_quarter {box dest} {
+  set west [expr {$::core_lx + $dest * $::quarter}]
+  expr {[microns [$box xMin]] < $west - 0.01 || [microns [$box xMax]] > $west + $::quarter + 0.01}
+}
 
-# East end of a destination's staging row (dbu), empty without its macros
-proc row_east {dest} {
+# East end and south side of a destination's staging row (dbu), empty
+# without its macros
+proc row_edge {dest edge} {
   set ends {}
   dict for {key inst} $::staging {
     if {[lindex [split $key ,] 0] == $dest} {
-      lappend ends [[$inst getBBox] xMax]
+      lappend ends [[$inst getBBox] $edge]
     }
   }
-  expr {[llength $ends] ? [tcl::mathfunc::max {*}$ends] : ""}
+  if {![llength $ends]} {
+    return ""
+  }
+  expr {$edge eq "xMax" ? [tcl::mathfunc::max {*}$ends] : [tcl::mathfunc::min {*}$ends]}
 }
+proc row_east {dest} { row_edge $dest xMax }
+proc row_south {dest} { row_edge $dest yMin }
 
 set channels {}
+set column_gaps {}
 dict for {key inst} $staging {
-  lassign [split $key ,] dest pair half
+  lassign [split $key ,] dest pair half source
   set box [$inst getBBox]
   set name [plain [$inst getName]]
   set want [expr {$half eq "lo" ? "MY" : "R0"}]
   if {[$inst getOrient] ne $want} {
     fault macro "$name is [$inst getOrient], its pins must face the channel ($want)"
   }
-  if {$macro_layout eq "row"} {
-    set left [microns [$box xMin]]
-    if {$left < $core_lx + $dest * $quarter - 0.01 || [microns [$box xMax]] > $core_lx + ($dest + 1) * $quarter + 0.01} {
+  if {$macro_layout in {row columns}} {
+    if {[outside_quarter $box $dest]} {
       fault macro "$name lies outside the quarter of destination $dest"
     }
-    if {abs([microns [$box yMax]] - ($core_uy - $north_band)) > 0.1} {
+    if {$source ne "1" && abs([microns [$box yMax]] - ($core_uy - $north_band)) > 0.1} {
       fault macro [format "%s top at %.3f um, not %.1f um under the north edge" $name [microns [$box yMax]] $north_band]
     }
   } elseif {[outside_band $box $dest]} {
     fault macro [format "%s lies outside band %d, at y %.3f to %.3f um" $name $dest [microns [$box yMin]] [microns [$box yMax]]]
   }
-  if {$half eq "lo" && [dict exists $staging $dest,$pair,hi]} {
-    set partner [[dict get $staging $dest,$pair,hi] getBBox]
+
+  if {$source eq "0" && [dict exists $staging $dest,$pair,$half,1]} {
+    set lower [dict get $staging $dest,$pair,$half,1]
+    set below [$lower getBBox]
+    set gap [expr {[microns [$box yMin]] - [microns [$below yMax]]}]
+    lappend column_gaps $gap
+    if {[$below xMin] != [$box xMin]} {
+      fault macro [format "%s at x %.3f um, not under %s at x %.3f um" [plain [$lower getName]] [microns [$below xMin]] $name [microns [$box xMin]]]
+    }
+    if {[$below yMax] > [$box yMin]} {
+      fault macro "$name is not above [plain [$lower getName]]"
+    } elseif {abs($gap - $column_gap) > 0.1} {
+      fault macro [format "column of destination %d u_ram_p%d_%s has a gap of %.3f um, not %.1f" $dest $pair $half $gap $column_gap]
+    }
+  }
+
+  set partner_key [join [lreplace [split $key ,] 2 2 hi] ,]
+  if {$half eq "lo" && [dict exists $staging $partner_key]} {
+    set partner [[dict get $staging $partner_key] getBBox]
     set channel [expr {[microns [$partner xMin]] - [microns [$box xMax]]}]
     lappend channels $channel
     if {abs($channel - $pair_channel) > 0.1} {
-      fault macro [format "channel of destination %d pair %d is %.3f um, not %.1f" $dest $pair $channel $pair_channel]
+      fault macro [format "channel of destination %d pair %d%s is %.3f um, not %.1f" \
+        $dest $pair [expr {$source eq "" ? "" : " s$source"}] $channel $pair_channel]
     }
   }
 }
 if {[llength $channels]} {
   figure "pair channels (um)" [format "%.3f to %.3f" [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+}
+if {[llength $column_gaps]} {
+  figure "column gaps (um)" [format "%.3f to %.3f" [tcl::mathfunc::min {*}$column_gaps] [tcl::mathfunc::max {*}$column_gaps]]
 }
 
 set board_gaps {}
@@ -272,6 +358,22 @@ dict for {dest inst} $boards {
       if {[$box yMax] > [[[dict get $staging $dest,$pair,lo] getBBox] yMin]} {
         fault macro "$name is not south of the staging macros of destination $dest"
       }
+    }
+    continue
+  }
+
+  if {$macro_layout eq "columns"} {
+    if {[$inst getOrient] ne "R0"} {
+      fault macro "$name is [$inst getOrient], not R0"
+    }
+    if {[outside_quarter $box $dest]} {
+      fault macro "$name lies outside the quarter of destination $dest"
+    }
+    if {[row_south $dest] eq ""} continue
+    set gap [microns [expr {[row_south $dest] - [$box yMax]}]]
+    lappend board_gaps $gap
+    if {$gap < 0} {
+      fault macro "$name is not south of the staging macros of destination $dest"
     }
     continue
   }
@@ -743,18 +845,20 @@ if {$stage in {placed routed}} {
 # ============================================================================
 
 # Each destination's release region spans its quarter from the bottom of its
-# scoreboard macro to the staging row (row), or its band from the east end of
-# the staging row to the east side of its scoreboard (bands); the density is
-# that of the standard cells over the room that the rows leave there.
+# scoreboard macro to the staging row (row, columns), or its band from the
+# east end of the staging row to the east side of its scoreboard (bands); the
+# density is that of the standard cells over the room that the rows leave
+# there.
 if {$stage in {placed routed}} {
   for {set dest 0} {$dest < 4} {incr dest} {
-    if {![dict exists $boards $dest] || ![dict exists $staging $dest,0,lo]} continue
+    set lowest [expr {$macro_layout eq "columns" ? "$dest,0,lo,1" : "$dest,0,lo"}]
+    if {![dict exists $boards $dest] || ![dict exists $staging $lowest]} continue
     set board [[dict get $boards $dest] getBBox]
-    if {$macro_layout eq "row"} {
+    if {$macro_layout in {row columns}} {
       set lx [expr {round(($core_lx + $dest * $quarter) * $dbu)}]
       set ux [expr {round(($core_lx + ($dest + 1) * $quarter) * $dbu)}]
       set ly [$board yMin]
-      set uy [[[dict get $staging $dest,0,lo] getBBox] yMin]
+      set uy [[[dict get $staging $lowest] getBBox] yMin]
     } else {
       set lx [row_east $dest]
       set ux [$board xMax]
@@ -790,9 +894,11 @@ if {$stage in {placed routed}} {
 # Spare cells
 # ============================================================================
 
-# A group spare_cNN (clk_core) or spare_fNN (clk_fabric) holds 14 spares. An
-# unused spare flop takes the scan enable on D as on SE, so that it is timed
-# in mode scan and holds 0 in mode func.
+# A group spare_cNN (clk_core) or spare_fNN (clk_fabric) holds 14 spares.
+# Past group 99 the spare stage writes three digits, so names are matched on
+# two or more, or such groups would drop out of the reach unseen. An unused
+# spare flop takes the scan enable on D as on SE, so that it is timed in mode
+# scan and holds 0 in mode func.
 set spare_members {
   flop0 SDFHx1_ASAP7_75t_L   flop1 SDFHx1_ASAP7_75t_L
   nand0 NAND2x1_ASAP7_75t_L  nand1 NAND2x1_ASAP7_75t_L
@@ -919,7 +1025,7 @@ if {$stage in {placed routed}} {
   # Groups and their members
   set spare_groups {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(spare_[cf]\d\d)_(\w+)$} [$inst getName] -> group member]} continue
+    if {![regexp {^(spare_[cf]\d{2,})_(\w+)$} [$inst getName] -> group member]} continue
     if {![dict exists $spare_members $member]} {
       spare_fault spares "[$inst getName] is no member of a spare group"
       continue
@@ -927,7 +1033,7 @@ if {$stage in {placed routed}} {
     dict set spare_groups $group $member $inst
   }
   foreach name [dict keys $used] {
-    if {![regexp {^(spare_[cf]\d\d)_(\w+)$} $name -> group member] || $member ni [dict keys $spare_members]
+    if {![regexp {^(spare_[cf]\d{2,})_(\w+)$} $name -> group member] || $member ni [dict keys $spare_members]
         || ![dict exists $spare_groups $group $member]} {
       spare_fault spares "the used-spares list names $name, which is no spare of the layout"
     }

@@ -47,9 +47,9 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM macro has a typical view only, so it carries twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The SRAM macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # ============================================================================
 # Port budgets

@@ -22,7 +22,7 @@ FAST_THREADS    := $(shell FLOW_GRADE=fred_fast tclsh flow/kit_files.tcl flow_th
 # The level's design file is fred's with the clocks of its grade, so that
 # the bench's workload, and the power taken from it, run at the grade's
 # period.
-ifneq ($(LEVEL_DESIGN),design.json)
+ifeq ($(LEVEL_DESIGN),$(BUILD)/design.json)
 $(LEVEL_DESIGN): design.json flow/grade_design.py flow/kit_files.tcl flow/settings.tcl $(GRADE_FILE) $(LEVEL_SETTINGS)
 	python3 flow/grade_design.py --base design.json --grade $(GRADE) --output $@
 endif
