@@ -11,6 +11,7 @@ MARGIN_DEF     ?= $(FINAL_DIR)/$(TOP).def
 MARGIN_SPEF    ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 MARGIN_DB      ?=
 MARGIN_WIRES   ?= -global_routing
+MARGIN_IDEAL   ?= 0
 MARGIN_BASE    ?= fred
 MARGIN_GRADE   ?= fred_fast
 MARGIN_LOGS    := $(MARGIN_DIR)/logs
@@ -38,7 +39,7 @@ endef
 define margin_run
 	$(call run_layout,flow/margin_histogram.tcl,,,$(MARGIN_LOGS)/$(1).log,FLOW_GRADE=$(2) MARGIN_THREADS=$(MARGIN_THREADS) \
 	  MARGIN_CORNER=$(MARGIN_CORNER) MARGIN_CEILING=$(MARGIN_CEILING) MARGIN_DEF=$(MARGIN_DEF) \
-	  MARGIN_SPEF=$(MARGIN_SPEF) MARGIN_DB=$(MARGIN_DB) MARGIN_WIRES=$(MARGIN_WIRES) \
+	  MARGIN_SPEF=$(MARGIN_SPEF) MARGIN_DB=$(MARGIN_DB) MARGIN_WIRES=$(MARGIN_WIRES) MARGIN_IDEAL=$(MARGIN_IDEAL) \
 	  MARGIN_SDC=constraints/func.sdc MARGIN_REPORT=$(MARGIN_DIR)/$(1).rpt MARGIN_ENDS=$(MARGIN_DIR)/$(1)_ends.tsv)
 	@tail -n 1 $(MARGIN_LOGS)/$(1).log
 endef

@@ -24,13 +24,16 @@ read_liberty $macro_lib
 # in MARGIN_WIRES. Either way the wires are read before the constraints, so
 # that the port budgets take their reference register on them, and again
 # after, for the loads.
+# A stage before the tree (MARGIN_IDEAL 1) is timed with ideal clocks, as
+# the flow times it there.
+set ideal [expr {[info exists ::env(MARGIN_IDEAL)] && $::env(MARGIN_IDEAL) eq "1"}]
 if {[info exists ::env(MARGIN_DB)] && $::env(MARGIN_DB) ne ""} {
   read_db $::env(MARGIN_DB)
   source $rc_script
   set layout     $::env(MARGIN_DB)
   set parasitics "estimate $::env(MARGIN_WIRES)"
   estimate_parasitics $::env(MARGIN_WIRES)
-  set ::clock_tree_built 1
+  set ::clock_tree_built [expr {!$ideal}]
   read_sdc $::env(MARGIN_SDC)
   estimate_parasitics $::env(MARGIN_WIRES)
 } else {
@@ -135,6 +138,13 @@ proc anatomy {path} {
     dict set facts capture_ps [clock_arrival $capture_pin]
   }
 
+  # Ideal clocks have no arrival at the pins to speak of
+  if {$::ideal} {
+    dict set facts launch_ps {}
+    dict set facts capture_ps {}
+    dict set facts clock_to_q {}
+  }
+
   foreach point [lrange $points 1 end] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
@@ -173,10 +183,10 @@ proc number {format value} {
 # Endpoints
 # ============================================================================
 
-# The tree is built, so a clock left ideal means that the constraints were
+# Once the tree is built, a clock left ideal means that the constraints were
 # not read as after the tree, and no endpoint at all that they were not read.
 foreach clock [all_clocks] {
-  if {![get_property $clock is_propagated]} {
+  if {!$ideal && ![get_property $clock is_propagated]} {
     error "clock [get_name $clock] is not propagated"
   }
 }
