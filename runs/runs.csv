@@ -58,6 +58,7 @@ signoff-130 (fred_eco),sign-off at a85191c,37.2,0.0,9.9,0,0,16566,0,signoff-130.
 signoff-130 (fred_metal),sign-off at a85191c,37.2,0.0,9.9,0,0,16566,0,signoff-130.rst
 signoff-130 (fred_fast),sign-off at a85191c,6.0,0.0,12.2,0,0,16502,,signoff-130.rst
 tall-first-route,global route of fred_tall at 18943ad,51.2,0.0,10.0,1,not routed,16464,,tall-first-route.rst
+tall-first-route (rebuild),global route of fred_tall at 18943ad (rebuilt from synthesis),51.2,0.0,10.0,1,not routed,16464,,tall-first-route.rst
 tall-signoff (first),sign-off of fred_tall at e4dda3f,59.0,0.0,12.1,0,0,,,tall-signoff.rst
 tall-signoff (second),sign-off of fred_tall at 6f0b38d,68.6,0.0,12.3,0,0,16518,,tall-signoff.rst
 signoff-140 (fred),sign-off at 71d6dd9,37.2,0.0,12.2,0,0,16506,,signoff-140.rst

@@ -39,10 +39,11 @@ The files of the run are listed below.
 
 The tall layout is the global-route database of commit 18943ad with its
 reports, copied into ``build/tall`` from a snapshot kept outside the
-checkout, which holds no logs. ``fred`` is the global-route database of the
+checkout, which holds no logs. The router's log was read from a rebuild of
+the same stage (section 1.3). ``fred`` is the global-route database of the
 release 1.3 build of run signoff-130, copied into ``build/flow/layout``.
 The Makefile must include ``flow/tall/analysis.mk`` for the targets below.
-Every run used 4 threads. The count takes 2.5 s on either layout and each
+Every run of this section used 4 threads. The count takes 2.5 s on either layout and each
 histogram about 10 s.
 
 .. code-block:: text
@@ -93,21 +94,50 @@ with ``7_clock_tree.odb has no gcell grid, so it was not routed``.
 of its staging row, which stands along the north edge of its core, and the
 tracks over its macros. Its free strips were not counted.
 
+1.3 Rebuild of the global route
+-------------------------------
+
+The snapshot was passed on without the router's log, so the global route of
+``fred_tall`` was built again from commit 18943ad to read it (run
+tall-first-route, rebuild). A clone of that commit outside the checkout,
+with an empty build folder, was built from synthesis through global route
+at the level's 8 threads. The commit has no make target of the tall level's
+own, so the grade selects the level:
+
+.. code-block:: text
+
+   make GRADE=fred_tall global-route      3 min 30 s wall, global route stage 83 s
+   worst slack max 51.2
+   tns max 0.0
+   worst slack min 10.0
+
+Every figure that this record takes from the stage agrees with the rebuild:
+the router's overflow, tightest area, share of the die above 100% and wire
+length in its log, the overflowed edge in its congestion report, and the
+flow's slack, design area and wire length by layer. ``make tall-crossings``,
+run at 4 threads in a clone of commit 71d6dd9 whose count is that of
+section 1.2, gave the line of section 1.1 on the rebuilt database and the
+same table of crossings as section 3. The rebuild is therefore taken as the snapshot's layout, although
+the two databases were not compared byte for byte.
+
 2 Overflow and congestion
 =========================
 
-The router's figures of both layouts at the end of global route are given
-below. Those of ``fred_tall`` come from the log of its run as passed on
-with the snapshot, which keeps no log, and were not checked here. Those of
-``fred`` were read from the log of its build. The slack is that of the
-flow's report after the repairs of the stage.
+The router's figures of both layouts are given below. Those of
+``fred_tall`` were read from the router's log of the rebuild (section 1.3),
+and each is the figure passed on with the snapshot. Those of ``fred`` were
+read from the log of its build. The router's figures are those of the
+stage's first route, after its last pass against congestion and before the
+stage's timing repair. The incremental route after the repair prints none
+of them. The slack is that of the flow's report after the repairs of the
+stage.
 
 .. table:: Global route of both layouts
 
    ================================== ==================== ======================
    Figure                             fred                 fred_tall
    ================================== ==================== ======================
-   overflow at the end                1 track on 1 edge    1 track on 1 edge (M6)
+   overflow after the last pass       none                 1 track on 1 edge (M6)
    tightest area, share of capacity   121%                 120%
    die above 100%                     2.4%                 4.9%
    total wire length (router)         726,975 um           753,468 um
@@ -115,6 +145,14 @@ flow's report after the repairs of the stage.
    hold slack, all scenes             +10.0 ps             +10.0 ps
    design area                        16,462 um2           16,464 um2
    ================================== ==================== ======================
+
+``fred``'s route had one track over on one edge until its last pass, which
+cleared it. An earlier version of this table gave that one track as its
+final overflow, which the log of its build does not bear out. The one edge
+of ``fred_tall`` exceeds the capacity that M6 keeps after its 10%
+adjustment, and the router notes that tracks are still free on it. The
+router uses 25.0% of the adjusted capacity of ``fred_tall`` over all layers
+and 34.0% of its M6, against 24.0% and 28.3% in ``fred``.
 
 The tightest area of ``fred_tall`` is (68.4, 133.4) to (70.7, 135.7) um,
 over the west edge of macro p0_hi of band 2, where its pins lie. That of
@@ -332,10 +370,11 @@ against 492), but none under +60 ps.
 =========
 
 The layout is closed enough to be routed in detail. The router ends with
-one track over on one edge, as ``fred`` did at the same stage before it
-routed without a violation, its tightest area is as full as ``fred``'s,
-the free strips hold no overflow and stay under three quarters of their
-free tracks, and every endpoint keeps at least +51.2 ps at global route.
+one track over on one edge that still has free tracks, where ``fred``'s
+route at the same stage cleared its one overflowed edge in its last pass. Its
+tightest area is as full as ``fred``'s, the free strips hold no overflow and
+stay under three quarters of their free tracks, and every endpoint keeps at
+least +51.2 ps at global route.
 
 The risk lies on M6 over the staging macros, the only horizontal layer
 there. Band 0's west pair takes 84% of its free tracks at the fullest edge,
@@ -350,9 +389,11 @@ scoreboard logic of each band on one side of its row.
 
 * Detailed routing was not run, so the verdict rests on global-route
   figures alone.
-* The overflow, tightest area, die share above 100% and total wire length
-  of ``fred_tall`` were taken as passed on with the snapshot; its log was
-  not read.
+* The rebuild was compared with the snapshot by its log, reports and
+  crossing count, not byte for byte.
+* The incremental route after the stage's timing repair began from an
+  overflow of 7 and prints none at its end, so the overflow that the stage
+  hands to detailed routing was not read.
 * The router's own congestion heat map was not drawn. The pictures come
   from this run's count, whose free tracks leave cell pins and the layer
   adjustment out.
