@@ -72,7 +72,7 @@ rf64-picture: doc/images/rf64_routed.png
 
 doc/images/rf64_routed.png: build/rf64/final/$(TOP).def flow/picture.tcl
 	@mkdir -p doc/images build/rf64/logs
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 FLOW_IMAGE_HIDE='M5 M6 M7' \
+	QT_QPA_PLATFORM=offscreen FLOW_GRADE=fred_rf64 FLOW_DEF=$< FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=800 FLOW_IMAGE_HIDE='M5 M6 M7' \
 	  timeout 600 openroad -exit -no_init flow/picture.tcl > build/rf64/logs/picture_routed.log 2>&1 \
 	  || { tail -20 build/rf64/logs/picture_routed.log; exit 1; }
 
@@ -108,7 +108,7 @@ rf64-port-slack:
 signoff-run-fred_rf64: $(RF64_VIEW)
 	@mkdir -p build/rf64/logs
 	@status=0; \
-	signoff run signoff/fred_rf64.toml -j $(RF64_THREADS) --out build/signoff-rf64 > build/rf64/logs/signoff.log 2>&1 || status=1; \
+	signoff run signoff/fred_rf64.toml -j $(RF64_THREADS) --record --out build/signoff-rf64 > build/rf64/logs/signoff.log 2>&1 || status=1; \
 	tail -n 60 build/rf64/logs/signoff.log; \
 	exit $$status
 
@@ -124,3 +124,42 @@ signoff-fred_rf64: rf64-layout $(RF64_VIEW)
 	$(MAKE) --no-print-directory signoff-run-fred_rf64 || status=1; \
 	$(MAKE) --no-print-directory signoff-checks-fred_rf64 || status=1; \
 	exit $$status
+
+# ============================================================================
+# Figures against fred
+# ============================================================================
+
+# Setup slack by structure on the routed layout, timed on the SS parasitics
+# of the level's own sign-off, which must have run
+RF64_MARGIN_DIR := build/rf64/margin/routed
+
+.PHONY: rf64-margin rf64-figures rf64-figures-fault
+
+rf64-margin:
+	$(MAKE) --no-print-directory margin-grade MARGIN_DB= MARGIN_DEF=build/rf64/final/$(TOP).def \
+	  MARGIN_SPEF=build/signoff-rf64/parasitics/SS.spef MARGIN_GRADE=fred_rf64 MARGIN_DIR=$(RF64_MARGIN_DIR)
+
+# Tables of the routed derivative against fred, from the reports of both
+# sign-offs and of the project's checks. FRED_FIGURES names the build of
+# fred's release run.
+FRED_FIGURES ?= build
+RF64_FIGURE_ARGS = --base-report $(FRED_FIGURES)/signoff-full/report.json \
+  --base-hold $(FRED_FIGURES)/flow/reports/hold_cells.rpt \
+  --base-check $(FRED_FIGURES)/flow/reports/floorplan_check_routed.rpt \
+  --base-margin $(FRED_FIGURES)/tall/margin/margin_base.rpt \
+  --level-report build/signoff-rf64/report.json --level-hold build/rf64/reports/hold_cells.rpt \
+  --level-check build/rf64/reports/floorplan_check_routed.rpt --level-margin $(RF64_MARGIN_DIR)/margin_grade.rpt
+
+rf64-figures:
+	python3 flow/rf64/layout_figures.py $(RF64_FIGURE_ARGS) > build/rf64/reports/layout_figures.rst
+	@cat build/rf64/reports/layout_figures.rst
+
+# A hold report without its port line must stop the tables.
+rf64-figures-fault:
+	@mkdir -p build/rf64/fault
+	grep -v '^  port ' build/rf64/reports/hold_cells.rpt > build/rf64/fault/hold_cells.rpt
+	@if python3 flow/rf64/layout_figures.py $(RF64_FIGURE_ARGS) --level-hold build/rf64/fault/hold_cells.rpt \
+	     > /dev/null 2> build/rf64/fault/layout_figures.log; then \
+	  echo "layout figures passed a hold report without its port line"; exit 1; fi
+	@cat build/rf64/fault/layout_figures.log
+	@echo "layout figures failed on the broken hold report, as they must"
