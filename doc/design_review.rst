@@ -338,3 +338,63 @@ its scripts were written. The cases found and their cover are listed below.
                                                                                                                  taller fails), the die area goal of run
                                                                                                                  signoff-140
    ==== ========= ================================================ ============================================= ==============================================
+
+9 Release 1.5
+=============
+
+The findings on release 1.4 and their cover are listed below.
+
+.. table:: Findings of release 1.4 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   M1   minor     Run record tall-first-route gave the overflow,   The global route was rebuilt from commit      Run record tall-first-route, section 1.3 (the
+                  tightest area, share of the die above 100% and   18943ad and the record's figures were read    rebuild, 3 min 30 s at 8 threads) and ``make
+                  wire length of ``fred_tall`` from a snapshot of  against the router's log. Every figure of     tall-crossings`` on the rebuilt database
+                  the database that kept no log, and its verdict   ``fred_tall`` held. The record's overflow of
+                  to route rested partly on them.                  ``fred`` was corrected to none, since the
+                                                                   router's last pass cleared it.
+   M2   minor     ``fred_tall`` carries 59 hold cells on port pins The cause was traced. All 59 cells sit on the Run record tall-signoff, section 4 (the
+                  where ``fred`` has none, and the README's open   34 AHB outputs, padded by the global-route    global-route stage run again under each
+                  item on the port padding named ``fred_fast``     and detailed-route hold repair under the      reading) and the README's open item
+                  alone.                                           plain output hold delay of the sign-off port
+                                                                   reading, as in ``fred_fast``. The open item
+                                                                   names both levels.
+   ==== ========= ================================================ ============================================= ==============================================
+
+The findings on the plan of the derivative built from 64-word register
+files, level ``fred_rf64``, and their cover are listed below. The
+derivative's closure and release are still to come, so its cover is that
+of its first routed layout.
+
+.. table:: Findings of the plan of release 1.5 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   P1   major     The frozen scoreboard sets a 7-bit address and   The derivative's file list carries its own    Floorplan check of ``fred_rf64`` (36
+                  instantiates the wrapper without a parameter, so copy of ``fred_board`` with the address width ``fakeregfile_64x64``, no other) and ``make
+                  one default depth either splits each scoreboard  SLOT_BITS and the wrapper's depth             rf64-floorplan-check-fault`` (a missing macro
+                  into two macros and a select (40 macros) or lets RESIDENT_TILES. The run record shows the diff and a ``fakeregfile_128x64`` fail), the
+                  two sources share a staging macro.               of both derivative files, and the floorplan   equivalence of its stitched netlist with its
+                                                                   check counts the macros by master.            RTL, its bench and trace comparison (run
+                                                                                                                 records rf64-first-route and rf64-bench)
+   P2   major     A select register behind a clock gate with its   The select register is an enable flop on the  Scan shift simulation of the routed derivative
+                  test enable tied low passes no edge in shift     ungated clock. The 16 select registers are    through all 16 chains (42,818 bits compared,
+                  when the pair issues no read, so scan shift      scan flops on leaves of the ``clk_core``      run record rf64-first-signoff)
+                  would drop edges on every chain that holds one.  tree.
+   P3   major     The select drives the whole read-data net where  An SLVT select drives the compare and slot-   Run record rf64-first-route, sections 5 and 6
+                  the macro drove it for nothing, so an LVT select fold cone alone and an LVT copy the head      (macro read path +40.4 ps at global route,
+                  would cost the head paths about 14 ps at sign-   payload registers (328 of the 1,024 select    ``fred`` +39.8 ps), and the sign-off of run
+                  off.                                             bits are split,                               rf64-first-signoff (heads +50.3 ps, ``fred``
+                                                                   ``flow/rf64/read_select.tcl``). The head      +45.3 ps)
+                                                                   endpoints are read at placement and at global
+                                                                   route. The next lever, one more level of
+                                                                   macro clock lead, was not needed.
+   P4   minor     A select beside the upper macro's read pins lies A third spare group stands at mid-height in   Spare reach of the floorplan check on the
+                  about 28 um from the channel's mouth group and   each pair channel                             placed (19.57 um) and routed (19.63 um)
+                  30 um from the north group, over the 25 um       (``flow/rf64/spare_sites.tcl``).              derivative, and the fault case ``middle``, in
+                  reach.                                                                                         which the channel groups are lifted into the
+                                                                                                                 north band and 13 cells lie farther than 25 um
+   ==== ========= ================================================ ============================================= ==============================================
