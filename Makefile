@@ -81,7 +81,7 @@ include tools/tools.mk
 -include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk eco/metal.mk eco/metal_layout.mk checks/mutant_proofs/mutant_proofs.mk
 include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk flow/margin.mk checks/retention/retention.mk flow/fast.mk
 include flow/tall/tall.mk flow/tall/check.mk flow/tall/analysis.mk flow/release_notes.mk
-include flow/rf64/rf64.mk flow/rf64/check.mk flow/rf64/analysis.mk
+include flow/rf64/rf64.mk flow/rf64/check.mk flow/rf64/analysis.mk checks/traces/traces.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
         signoff-timing ci ci-flow equivalence early floorplan-check final-check \
@@ -407,7 +407,7 @@ $(ECO_BUILD)/stamps/early.ok: $(ECO_BUILD)/stamps/early.sha $(MACRO_VIEW)
 	@tail -3 $(ECO_LOGS)/early.log
 	cp $< $@
 
-ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal ci-fast ci-tall ci-rf64
+ci: function function-eco function-metal ci-flow equivalence floorplan-check early early-eco early-metal ci-fast ci-tall ci-rf64 rf64-traces rf64-traces-fault
 
 # Each fault case breaks a copy of the layout or of the constraints; the
 # target passes only if the check then fails.

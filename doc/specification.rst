@@ -669,3 +669,86 @@ there keeps the minimum area of its layer. The new connections and the new
 nets lie on M2 and M3, so M1 to M3, V1 and V2 change, and the sign-off holds
 M4 to M9 and V3 to V8 as frozen layers. The figures are in
 ``runs/metal-layers.rst`` (release 1.2 is in ``runs/metal-change.rst``).
+
+13 Derivative from 64-word register files (fred_rf64)
+=====================================================
+
+13.1 Memories
+-------------
+
+The level ``fred_rf64`` builds every memory from the kit's 64-word register
+file ``fakeregfile_64x64`` instead of the 128-word one. Its file list is that
+of ``fred`` with two files replaced by those in ``rtl/rf64``: the memory
+wrapper and the scoreboard, whose wrapper address is 6 bits wide. Every other
+unit, the clocks, the bench and the reference model are those of ``fred``.
+The macro has the ports and behaviour of the 128-word macro (section 2) with
+6-bit addresses, and the project keeps its own simulation model of it. The
+memories are listed below.
+
+.. table:: Memories of fred_rf64
+
+   ============ ======== ===== ================== ====== =========
+   Memory       Wrappers DEPTH Macros per wrapper Macros Area
+   ============ ======== ===== ================== ====== =========
+   Staging      16       128   2                  32     7,491 um2
+   Scoreboard   4        64    1                  4      936 um2
+   Total        20                                36     8,427 um2
+   ============ ======== ===== ================== ====== =========
+
+Each macro is 8.36 by 28.0 um, against 8.36 by 33.6 um for the 128-word
+macro, so the macros of the level take 2,809 um2 more than the 5,618 um2 of
+``fred``.
+
+13.2 Wrapper
+------------
+
+``fred_sram_1r1w`` takes a parameter DEPTH. At 128, the staging memory of a
+pair, address bit 6 names the source, as in section 4.1. The even source is
+held in macro ``u_macro_s0`` and the odd source in ``u_macro_s1``, each at
+address bits 5:0. A write enables only the macro of its source bit and a read
+only the macro of the queue that it reads.
+
+The read data of the two macros meet in a 2:1 select per bit, driven by the
+register ``read_source``. It loads the read's source bit at the edge that
+issues the read, the same edge at which the macros launch their data, so the
+select has settled when the data arrive. It holds its value between reads,
+as the macros hold their read data, so the wrapper's read data between reads
+is that of the 128-word macro. The register is a flop with an enable on the
+wrapper's own clock, not a flop behind a clock gate, so that scan shift
+reaches it on every edge.
+
+At DEPTH 64, the scoreboard with RESIDENT_TILES = 64, the wrapper is one
+macro without a select. Elaboration stops on any other depth. A read and a
+write of the same word at one edge meet in one macro, so the model's unknown
+read data arises under exactly the conditions of ``fred``, and no function
+uses it (section 4.3).
+
+13.3 Behaviour
+--------------
+
+Records move through the same register stages as in section 3, with an idle
+latency of 7 cycles, and every output port behaves as in ``fred``. In each of
+the twelve bench runs, every output port of the derivative was equal to that
+of ``fred`` at every edge of its clock (run rf64-bench). The bench figures
+are those of ``fred``: 3.861 quads per cycle in the workload and an idle
+latency of 7 cycles.
+
+13.4 Size
+---------
+
+The flat synthesis of the derivative (``make rf64-synth``) gave 58,837
+standard cells and 36 macros. The figures are compared below with those of
+``fred`` (section 8).
+
+.. table:: Synthesis of fred and fred_rf64
+
+   ============ ====== ====== =========== ======= ========= ==== ====== ======
+   Level        Macros Flops  Clock gates Buffers Inverters Ties Logic  Cells
+   ============ ====== ====== =========== ======= ========= ==== ====== ======
+   fred         20     14,042 123         98      9,098     2    33,682 57,045
+   fred_rf64    36     14,058 123         112     9,598     2    34,944 58,837
+   ============ ====== ====== =========== ======= ========= ==== ====== ======
+
+The derivative has 1,792 more standard cells (3.1%). The 16 more flops are
+the select registers of the staging wrappers, whose read selects come to
+1,024 bits over the 16 wrappers.
