@@ -193,7 +193,38 @@ The routed layout is ``doc/images/rf64_routed.png``:
 
 .. image:: ../doc/images/rf64_routed.png
 
-5 Misses and not covered
+5 Released levels
+=================
+
+The derivative changed files that build the released levels: the macro
+derates of ``constraints/func.sdc`` and ``constraints/scan.sdc`` now name
+every register file (``*/fakeregfile_*``), the Makefile passes the grade to
+the kit lists of the equivalence reference and the GDS merge, and
+``flow/fast.mk`` writes a level's design file only where it lies in the
+level's build. None of these should move a layout, which was shown by
+building every released layout from a clean clone of commit d213c8d into
+an empty build folder (``make signoff-inputs``, 21 min 34 s) and comparing
+the results with the build of run signoff-140:
+
+.. table:: Released layouts rebuilt at d213c8d against run signoff-140
+
+   ============ ============================ ============================
+   Level        Final DEF and netlist        Synthesized netlist
+   ============ ============================ ============================
+   fred         byte-identical               byte-identical
+   fred_eco     byte-identical               byte-identical
+   fred_metal   byte-identical               byte-identical
+   fred_fast    byte-identical               byte-identical
+   fred_tall    byte-identical               byte-identical
+   ============ ============================ ============================
+
+The GDS files have the same size and differ only in the dates of their
+library and structure records, as they do between any two runs: with those
+dates set to zero, every record of all five is equal. The commits after
+d213c8d add the derivative's targets, checks and documents, and change no
+file that builds these levels. No sign-off of the five levels was run here.
+
+6 Misses and not covered
 ========================
 
 * The port slack check fails on the outputs, as section 3 says. It is not
