@@ -366,6 +366,14 @@ not strengthened. The estimate is pessimistic in its cell power, and it is
 not the sign-off's figure. ``make rf64-early-ir-fault`` raised the macros
 to 6 mW, and the estimate then failed both rails, as it must (VDD 2.91%).
 
+The power grid stage warned 648 times that no via fits between M4 and M5
+(``PDN-0110``), 18 for each macro, all on VDD, against 5 warnings in
+``fred``. The 64-word macro's M4 VDD rails end 0.096 um inside its edges
+where the 128-word macro's end 0.048 um inside, so the macro strap nearest
+one edge overhangs their ends and takes no via. The other straps still
+join the rails: the sign-off's grid check found no VDD pin or shape cut off,
+and its IR check passed (run rf64-first-signoff).
+
 8 Verdict
 =========
 
