@@ -81,3 +81,10 @@ min    = 3.6
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max    = 8
+
+# Outline of the memory derivative, frozen from its synthesized netlist at 52%
+# starting utilization and 1.6:1: 4432 sites x 554 rows, core 239.328 x 149.580 um,
+# die 243.648 x 153.900 um (37,497.43 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 37498
