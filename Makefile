@@ -81,7 +81,7 @@ include tools/tools.mk
 -include model/model.mk tb/tb.mk signoff/signoff.mk checks/scan_shift/scan_shift.mk eco/eco.mk eco/metal.mk eco/metal_layout.mk checks/mutant_proofs/mutant_proofs.mk
 include flow/handoff.mk flow/pin_order.mk flow/spare_map.mk flow/integration_tables.mk flow/margin.mk checks/retention/retention.mk flow/fast.mk
 include flow/tall/tall.mk flow/tall/check.mk flow/tall/analysis.mk flow/release_notes.mk
-include flow/rf64/rf64.mk flow/rf64/check.mk flow/rf64/analysis.mk checks/traces/traces.mk
+include flow/rf64/rf64.mk flow/rf64/check.mk flow/rf64/analysis.mk checks/traces/traces.mk checks/activity/activity.mk
 
 .PHONY: all synth floorplan place tree global-route route final gds signoff \
         signoff-timing ci ci-flow equivalence early floorplan-check final-check \
