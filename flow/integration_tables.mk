@@ -14,9 +14,11 @@ RUN               ?=
 RUN_COMMIT        ?=
 PYTHON            ?= python3
 
-# Every level must be in the build. A build made before fred_tall is read
-# with INTEGRATION_TALL=no, which leaves the level's tables as they stand.
+# Every level must be in the build. A build made before fred_tall or
+# fred_rf64 is read with INTEGRATION_TALL=no or INTEGRATION_RF64=no, which
+# leaves that level's tables as they stand.
 INTEGRATION_TALL  ?= yes
+INTEGRATION_RF64  ?= yes
 
 .PHONY: integration-tables integration-tables-fault integration-hold-reports
 
@@ -33,7 +35,8 @@ integration-tables:
 	@mkdir -p $(INTEGRATION_WORK)
 	cp $(INTEGRATION_DOC) $(INTEGRATION_WORK)/notes.rst
 	$(PYTHON) flow/integration_tables.py --build $(INTEGRATION_BUILD) --hold $(INTEGRATION_HOLD) \
-	  --run $(RUN) --commit $(RUN_COMMIT) --tall $(INTEGRATION_TALL) --doc $(INTEGRATION_WORK)/notes.rst
+	  --run $(RUN) --commit $(RUN_COMMIT) --tall $(INTEGRATION_TALL) --rf64 $(INTEGRATION_RF64) \
+	  --doc $(INTEGRATION_WORK)/notes.rst
 	$(PYTHON) flow/spare_map.py --def $(INTEGRATION_BUILD)/flow/final/fred.def \
 	  $(foreach lef,$(SPARE_MAP_LEFS),--lef $(lef)) --used $(INTEGRATION_BUILD)/metal/layout/1_metal_edit.spares \
 	  --run "run $(RUN) at $(RUN_COMMIT)" --doc $(INTEGRATION_WORK)/notes.rst
@@ -72,7 +75,8 @@ integration-hold-reports:
 # missing and leaves its copy of the notes as it was. The unbroken copy must
 # pass first, so that the copying is not what fails.
 INTEGRATION_FAULT  := build/fault/integration
-INTEGRATION_FAULTS := signoff layout hold $(if $(filter yes,$(INTEGRATION_TALL)),tall)
+INTEGRATION_FAULTS := signoff layout hold $(if $(filter yes,$(INTEGRATION_TALL)),tall) \
+                      $(if $(filter yes,$(INTEGRATION_RF64)),rf64)
 
 integration-tables-fault:
 	@mkdir -p $(INTEGRATION_FAULT)
@@ -83,7 +87,8 @@ integration-tables-fault:
 	    --out $$work --case $$case) || { echo "$$message"; status=1; continue; }; \
 	  cp $(INTEGRATION_DOC) $$work/notes.rst; \
 	  $(PYTHON) flow/integration_tables.py --build $$work/build --hold $$work/hold --run fault-$$case \
-	    --commit 0000000 --tall $(INTEGRATION_TALL) --doc $$work/notes.rst > $$work/output.txt 2>&1; result=$$?; \
+	    --commit 0000000 --tall $(INTEGRATION_TALL) --rf64 $(INTEGRATION_RF64) --doc $$work/notes.rst \
+	    > $$work/output.txt 2>&1; result=$$?; \
 	  sed 's/^/  /' $$work/output.txt; \
 	  if [ $$case = none ]; then \
 	    if [ $$result -eq 0 ]; then echo "integration faults: none: the unbroken copy passes, as it must"; \

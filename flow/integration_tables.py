@@ -22,6 +22,7 @@ LEVELS = (
 NAMES = [level[0] for level in LEVELS]
 GRADE = ("fred_fast", "signoff-fast", "fast", "fast/scan")
 TALL = ("fred_tall", "signoff-tall", "tall", "tall/scan")
+RF64 = ("fred_rf64", "signoff-rf64", "rf64", "rf64/scan")
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = ("clk_core", "clk_fabric")
 MODES = ("func", "scan")
@@ -225,6 +226,79 @@ def read_top(path):
             "faults": faults}
 
 
+def macro_masters(signoff):
+    """Macro masters that the sign-off's macro check compares with their LEF."""
+    masters = [item["name"][4:] for item in signoff.check("macros").get("items", [])
+               if item.get("name", "").startswith("lef/")]
+    if not masters:
+        raise Missing(f"{signoff.path}: check 'macros' names no master")
+    return set(masters)
+
+
+def read_macros(path, masters):
+    """Instances of the macro masters in a DEF: master, place in um and orientation."""
+    units = None
+    macros = {}
+    ended = False
+    statement = ""
+    try:
+        handle = open(path, encoding="utf-8")
+    except OSError as error:
+        raise Missing(f"{path}: {error.strerror}") from None
+    with handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            if line.startswith("COMPONENTS "):
+                break
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                ended = True
+                break
+
+            # Most components take one line, and only those of a macro master are read.
+            if not statement and line.rstrip().endswith(";") and not any(master in line for master in masters):
+                continue
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            words = statement.split()
+            statement = ""
+            if len(words) < 3 or words[0] != "-" or words[2] not in masters:
+                continue
+            name = words[1].replace("\\", "")
+            placed = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
+            if not placed:
+                raise Missing(f"{path}: macro {name} is not placed")
+            macros[name] = {"master": words[2], "x": int(placed.group(1)), "y": int(placed.group(2)),
+                            "orientation": placed.group(3)}
+    if units is None:
+        raise Missing(f"{path}: no UNITS DISTANCE MICRONS")
+    if not ended:
+        raise Missing(f"{path}: no END COMPONENTS")
+    if not macros:
+        raise Missing(f"{path}: no instance of {', '.join(sorted(masters))}")
+    for macro in macros.values():
+        macro["x"] /= units
+        macro["y"] /= units
+    return macros
+
+
+def macro_counts(macros):
+    counts = {}
+    for macro in macros.values():
+        counts[macro["master"]] = counts.get(macro["master"], 0) + 1
+    return counts
+
+
+def macro_memory(name):
+    """Destination and memory of a macro instance, from its name."""
+    found = re.match(r"^g_dest\[(\d+)\]\.(u_stage|u_board)\.", name)
+    if not found:
+        raise Missing(f"macro {name} lies in neither a staging memory nor a scoreboard")
+    return int(found.group(1)), {"u_stage": "staging", "u_board": "scoreboard"}[found.group(2)]
+
+
 # ============================================================================
 # Build
 # ============================================================================
@@ -243,7 +317,7 @@ class Build:
         return os.path.join(self.root, relative)
 
     def level(self, name):
-        return next(level for level in LEVELS + (GRADE, TALL) if level[0] == name)
+        return next(level for level in LEVELS + (GRADE, TALL, RF64) if level[0] == name)
 
     def grade_signoff(self):
         return self.cached(("signoff", GRADE[0]),
@@ -278,6 +352,10 @@ class Build:
             raise Missing(f"{name}: the hold report counts {counts['total']} HB cells, "
                           f"the sign-off's instances {instances}")
         return counts
+
+    def macros(self, name):
+        return self.cached(("macros", name), lambda: read_macros(
+            self.path(f"{self.level(name)[2]}/final/fred.def"), macro_masters(self.signoff[name])))
 
     def tree_path(self, name, clock, kind, corner):
         """Least and greatest entry of a clock tree arc of a Liberty view."""
@@ -859,58 +937,145 @@ def metal(build):
 
 
 # ============================================================================
-# fred_tall
+# fred_tall and fred_rf64
 # ============================================================================
 
-# Every table but the verdicts puts fred beside the level. A build without
-# the level leaves these blocks as they stand (--tall no).
+# Every table but the verdicts and the macros puts fred beside the level. A
+# build without the level leaves these blocks as they stand (--tall no, --rf64 no).
 def titled(tables, title):
     return [(intro, title, header, body) for intro, _, header, body in tables]
 
 
-def tall_verdicts(build):
-    return titled(verdicts(build, [TALL[0]]), "Verdicts of fred_tall")
+def level_verdicts(build, name):
+    return titled(verdicts(build, [name]), f"Verdicts of {name}")
 
 
-def tall_handoff(build):
-    return titled(handoff(build, ["fred", TALL[0]]), "Hand-off check of fred and fred_tall")
+def level_handoff(build, name):
+    return titled(handoff(build, ["fred", name]), f"Hand-off check of fred and {name}")
 
 
-def tall_outline(build):
-    return titled(outline(build, ["fred", TALL[0]]), "Outline of fred and fred_tall")
+def level_outline(build, name):
+    return titled(outline(build, ["fred", name]), f"Outline of fred and {name}")
 
 
-def tall_supply(build):
-    names = ["fred", TALL[0]]
+def level_supply(build, name, basis=""):
+    names = ["fred", name]
     drop, = ir(build, names)
     used, = power(build, names)
     corner = power_run(build, names)[2]
-    return [(drop[0], "Static IR drop of fred and fred_tall", drop[2], drop[3]),
-            (used[0], f"Power of fred and fred_tall at {corner} (mW)", used[2], used[3])]
+    return [(drop[0], f"Static IR drop of fred and {name}", drop[2], drop[3]),
+            (used[0] + basis, f"Power of fred and {name} at {corner} (mW)", used[2], used[3])]
 
 
-def tall_clocks(build):
-    names = ["fred", TALL[0]]
+def level_clocks(build, name):
+    names = ["fred", name]
     spread, = skew(build, names)
     slews, = slew(build, names)
-    return [(spread[0], "Skew at the port registers of fred and fred_tall (ps)", spread[2], spread[3]),
-            (slews[0], "Slew of fred and fred_tall (ps)", slews[2], slews[3])]
+    return [(spread[0], f"Skew at the port registers of fred and {name} (ps)", spread[2], spread[3]),
+            (slews[0], f"Slew of fred and {name} (ps)", slews[2], slews[3])]
 
 
-def tall_chains(build):
-    lengths, mixed, shift = chains(build, ["fred", TALL[0]])
-    return [(lengths[0], "Scan chain lengths of fred and fred_tall (flip-flops)", lengths[2], lengths[3]),
-            (mixed[0], "Chains of both clocks, fred and fred_tall", mixed[2], mixed[3]),
-            (shift[0], "Scan shift of fred and fred_tall", shift[2], shift[3])]
+def level_chains(build, name):
+    lengths, mixed, shift = chains(build, ["fred", name])
+    return [(lengths[0], f"Scan chain lengths of fred and {name} (flip-flops)", lengths[2], lengths[3]),
+            (mixed[0], f"Chains of both clocks, fred and {name}", mixed[2], mixed[3]),
+            (shift[0], f"Scan shift of fred and {name}", shift[2], shift[3])]
+
+
+def limits_macro_mw(name):
+    """Power that the sign-off adds for each macro master, from the level's limits."""
+    path = f"signoff/{name}.limits.toml"
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Missing(f"{path}: {error}")
+    values = limits.get("power", {}).get("macro_mw")
+    if not isinstance(values, dict) or not values:
+        raise Missing(f"{path}: no [power] macro_mw")
+    return values
+
+
+def macro_basis(build, names):
+    """Per level, the macros by master with the power that the sign-off adds to
+    each, their sum and the whole macro group of the power analysis."""
+    basis = []
+    for name in names:
+        values = limits_macro_mw(name)
+        counts = macro_counts(build.macros(name))
+        for master in counts:
+            if not isinstance(values.get(master), (int, float)):
+                raise Missing(f"signoff/{name}.limits.toml: no macro_mw for {master}")
+        added = sum(values[master] * number for master, number in counts.items())
+        basis.append({"name": name, "counts": counts, "values": values, "added": added,
+                      "group": build.signoff[name].figure("macro_power_mw")})
+    return basis
+
+
+def basis_sentence(build, names):
+    parts = []
+    for level in macro_basis(build, names):
+        terms = " + ".join(f"{number} x {level['values'][master]:g} mW"
+                           for master, number in sorted(level["counts"].items()))
+        parts.append(f"{terms} = {fixed(level['added'], 2)} mW of the {fixed(level['group'], 2)} mW of "
+                     f"{level['name']}")
+    return ("The sign-off counts every macro at the power of full activity that the specification sets "
+            "for the IR analysis, because the timing view of the macro that it reads has no internal "
+            "power (specification, section 7). Of the macro power, " + " and ".join(parts)
+            + " are this fixed figure, which does not follow the workload.")
+
+
+def rf64_supply(build):
+    basis = basis_sentence(build, ["fred", RF64[0]])
+    return level_supply(build, RF64[0], " " + basis + " The read and write enables per macro per cycle with "
+                        "which a chip can scale the macros to its own memory are listed in the release "
+                        "notes, section 1.")
+
+
+def rf64_macros(build):
+    name = RF64[0]
+    macros = build.macros(name)
+    check = build.figures(name, "reports/floorplan_check_routed.rpt")
+    listed = {master: int(number) for number, master in re.findall(
+        r"(\d+) (\S+)", check.value("macros by master").group(1))}
+    counts = macro_counts(macros)
+    if listed != counts:
+        raise Missing(f"{check.path}: the macros by master {listed} are not those of the final DEF {counts}")
+
+    def order(entry):
+        instance, macro = entry
+        destination, memory = macro_memory(instance)
+        return macro["master"], destination, memory != "staging", instance
+
+    body = []
+    for instance, macro in sorted(macros.items(), key=order):
+        destination, memory = macro_memory(instance)
+        body.append([macro["master"], str(destination), memory, f"``{instance}``", macro["orientation"],
+                     f"{macro['x']:.3f}", f"{macro['y']:.3f}"])
+    return [(f"The {len(macros)} macros of fred_rf64 in RUN are listed below by master and destination, "
+             "with the orientation and the lower-left corner of each in the die, from the final DEF "
+             "(fred.def). The count of each master equals that of the routed floorplan check "
+             "(floorplan_check_routed.rpt).",
+             "Macros of fred_rf64",
+             ["Master", "Destination", "Memory", "Instance", "Orientation", "x (um)", "y (um)"], body)]
 
 
 TALL_BLOCKS = {
-    "tall-verdicts": tall_verdicts,
-    "tall-handoff": tall_handoff,
-    "tall-outline": tall_outline,
-    "tall-supply": tall_supply,
-    "tall-clocks": tall_clocks,
-    "tall-chains": tall_chains,
+    "tall-verdicts": lambda build: level_verdicts(build, TALL[0]),
+    "tall-handoff": lambda build: level_handoff(build, TALL[0]),
+    "tall-outline": lambda build: level_outline(build, TALL[0]),
+    "tall-supply": lambda build: level_supply(build, TALL[0]),
+    "tall-clocks": lambda build: level_clocks(build, TALL[0]),
+    "tall-chains": lambda build: level_chains(build, TALL[0]),
+}
+
+RF64_BLOCKS = {
+    "rf64-verdicts": lambda build: level_verdicts(build, RF64[0]),
+    "rf64-handoff": lambda build: level_handoff(build, RF64[0]),
+    "rf64-supply": rf64_supply,
+    "rf64-clocks": lambda build: level_clocks(build, RF64[0]),
+    "rf64-chains": lambda build: level_chains(build, RF64[0]),
+    "rf64-macros": rf64_macros,
 }
 
 
@@ -979,9 +1144,15 @@ def run_names(run, commit):
     return re.match(r"^[\w.-]+$", run) and re.match(r"^([0-9a-f]{7,40}|pending)$", commit)
 
 
-def tall_option(parser):
+def level_options(parser):
     parser.add_argument("--tall", choices=("yes", "no"), default="yes",
                         help="no for a build made before fred_tall, whose blocks are then left as they are")
+    parser.add_argument("--rf64", choices=("yes", "no"), default="yes",
+                        help="no for a build made before fred_rf64, whose blocks are then left as they are")
+
+
+def extra_levels(options):
+    return tuple(level for level, flag in ((TALL, options.tall), (RF64, options.rf64)) if flag == "yes")
 
 
 def main():
@@ -991,17 +1162,22 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
     parser.add_argument("--doc", required=True)
-    tall_option(parser)
+    level_options(parser)
     options = parser.parse_args()
 
     if not run_names(options.run, options.commit):
         print(f"integration tables: run '{options.run}' or commit '{options.commit}' is not a run name and a hash")
         return 1
     writer = Writer(options.run, options.commit)
-    makers = dict(BLOCKS, **TALL_BLOCKS) if options.tall == "yes" else BLOCKS
-    kept = () if options.tall == "yes" else tuple(TALL_BLOCKS)
+    makers = dict(BLOCKS)
+    kept = ()
+    for flag, level_blocks in ((options.tall, TALL_BLOCKS), (options.rf64, RF64_BLOCKS)):
+        if flag == "yes":
+            makers.update(level_blocks)
+        else:
+            kept += tuple(level_blocks)
     try:
-        build = Build(options.build, options.hold or options.build, (TALL,) if options.tall == "yes" else ())
+        build = Build(options.build, options.hold or options.build, extra_levels(options))
         blocks = {name: writer.block(make(build)) for name, make in makers.items()}
         text = rewrite(options.doc, blocks, kept=kept)
     except Missing as error:
@@ -1013,7 +1189,8 @@ def main():
     with open(partial, "w", encoding="utf-8") as handle:
         handle.write(text)
     os.replace(partial, options.doc)
-    left = ", the blocks of fred_tall left as they were" if kept else ""
+    unread = [level for level, flag in (("fred_tall", options.tall), ("fred_rf64", options.rf64)) if flag == "no"]
+    left = f", the blocks of {' and '.join(unread)} left as they were" if unread else ""
     print(f"integration tables: {len(blocks)} blocks of {writer.tag} from {options.build}, {options.doc}{left}")
     return 0
 

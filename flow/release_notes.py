@@ -8,17 +8,19 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
-from integration_tables import (CORNERS, GRADE, HOLD_LOADS, MODES, TALL, Build, Figures, Missing, Writer, count,
-                                fixed, frozen_layers, grade, port_skew, ps, read_text, rewrite, run_names,
-                                signed_ps, tall_option, trimmed_ps, worst_path)
+from integration_tables import (CORNERS, GRADE, HOLD_LOADS, MODES, RF64, TALL, Build, Figures, Missing, Writer,
+                                basis_sentence, count, extra_levels, fixed, frozen_layers, grade, level_options,
+                                macro_counts, macro_memory, port_skew, power_run, ps, read_text, rewrite,
+                                run_names, signed_ps, trimmed_ps, worst_path)
 
 BEGIN = ".. release-table begin "
 END = ".. release-table end "
 SOURCE = "make release-notes with flow/release_notes.py"
 NAMES = ["fred", "fred_eco", "fred_metal", GRADE[0]]
 THROTTLED = ("fred_eco", "fred_metal")
-FLOORPLANNED = ("fred", GRADE[0], TALL[0])
+FLOORPLANNED = ("fred", GRADE[0], TALL[0], RF64[0])
 
 # The level whose final DEF the sign-off's frozen check holds each level to
 FROZEN_AGAINST = {"fred_eco": "fred", "fred_metal": "fred_eco", GRADE[0]: "fred"}
@@ -140,7 +142,8 @@ TARGETS = [
     ("Metal change, layers held", "", ("fred_metal",), lambda build, name: metal_layers(build, name, "M")),
     ("Metal change, vias held", "", ("fred_metal",), lambda build, name: metal_layers(build, name, "V")),
     ("Outline, pins, pin order", "frozen", tuple(FROZEN_AGAINST), frozen_as),
-    ("Die area", "<= 31,516 um2", EVERY,
+    ("Die area", lambda names: "<= 31,516 um2" + (f", rf64 <= {count(die_goal(RF64[0]))} um2"
+                                                   if RF64[0] in names else ""), EVERY,
      lambda build, name: f"{fixed(signoff(build, name).figure('die_area_um2'), 0)} um2"),
     ("Router and deck DRC, LVS", "clean", EVERY, clean),
     ("Static IR drop (estimate)", "<= 2% per rail", EVERY,
@@ -155,6 +158,20 @@ TARGETS = [
 ]
 
 
+def die_goal(name):
+    """The die-area goal of a level with an outline of its own, from its limits."""
+    path = f"signoff/{name}.limits.toml"
+    try:
+        with open(path, "rb") as handle:
+            goals = tomllib.load(handle).get("goal", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Missing(f"{path}: {error}")
+    for goal in goals:
+        if goal.get("figure") == "die_area_um2" and isinstance(goal.get("max"), (int, float)):
+            return goal["max"]
+    raise Missing(f"{path}: no [[goal]] die_area_um2 with a max")
+
+
 def port_skew_of(build, name):
     if name == GRADE[0]:
         return signoff(build, name).item(
@@ -166,9 +183,10 @@ def targets(build, names):
     def applies(name, levels):
         return levels == EVERY or name in levels
 
-    body = [[label, limit] + [value(build, name) if applies(name, levels) else "" for name in names]
+    body = [[label, limit(names) if callable(limit) else limit]
+            + [value(build, name) if applies(name, levels) else "" for name in names]
             for label, limit, levels, value in TARGETS]
-    number = {4: "four", 5: "five"}[len(names)]
+    number = {4: "four", 5: "five", 6: "six"}[len(names)]
     return [(f"The targets of the specification and the results of the {number} levels in RUN are listed "
              "below, from the sign-off and the project's checks of each level. A blank cell does not "
              "apply to the level.",
@@ -308,9 +326,9 @@ def ruled_table(path, heading):
                     if not re.match(r"^-+( +-+)*\s*$", line)]
 
 
-def margin(build, name):
+def margin(build, name, relative=None):
     """Worst setup endpoint of each structure in the level's histogram."""
-    path = build.path(MARGIN_REPORTS[name])
+    path = build.path(relative or MARGIN_REPORTS[name])
     report = Figures(path)
     if not report.value("layout").group(1).endswith("final/fred.def"):
         raise Missing(f"{path}: the layout is not a final DEF")
@@ -428,6 +446,229 @@ def tall(build):
 
 
 # ============================================================================
+# fred against fred_rf64
+# ============================================================================
+
+# Histogram and its endpoint list of each level's final DEF on its own SS
+# parasitics, made in the build by make tall-margin and make rf64-margin
+RF64_MARGINS = {"fred": ("tall/margin/margin_base.rpt", "tall/margin/margin_base_ends.tsv"),
+                RF64[0]: ("rf64/margin/routed/margin_grade.rpt", "rf64/margin/routed/margin_grade_ends.tsv")}
+HEAD_STARTS = ("a staging macro", "a select register", "a scoreboard macro", "other starts")
+
+ACTIVITY_HEADER = ["level", "group", "macros", "cycles", "reads_per_macro_per_cycle", "writes_per_macro_per_cycle",
+                   "max_reads_per_macro_per_cycle", "max_writes_per_macro_per_cycle"]
+MEMORIES = ("staging", "scoreboard")
+
+
+def head_starts(build, name, relative, worst):
+    """Worst slack of the head endpoints by the start of their worst path."""
+    path = build.path(relative)
+    lines = read_text(path).splitlines()
+    header = lines[0].split("\t") if lines else []
+    if header[:4] != ["slack_ps", "group", "endpoint", "startpoint"]:
+        raise Missing(f"{path}: no header 'slack_ps group endpoint startpoint'")
+    macros = build.macros(name)
+    starts = {start: None for start in HEAD_STARTS}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise Missing(f"{path}: unread line '{line}'")
+        if fields[1] != "heads":
+            continue
+        try:
+            slack = float(fields[0])
+        except ValueError:
+            raise Missing(f"{path}: unread slack in line '{line}'") from None
+        instance = fields[3].rsplit("/", 1)[0] if "/" in fields[3] else ""
+        if instance in macros:
+            start = f"a {macro_memory(instance)[1]} macro"
+        elif re.search(r"\.read_source(\$|$)", instance):
+            start = "a select register"
+        else:
+            start = "other starts"
+        if starts[start] is None or slack < starts[start]:
+            starts[start] = slack
+    found = [slack for slack in starts.values() if slack is not None]
+    if not found:
+        raise Missing(f"{path}: no head endpoint")
+    if f"{min(found):+.1f}" != worst:
+        raise Missing(f"{path}: the worst head endpoint {min(found):+.1f} ps is not the histogram's {worst} ps")
+    return starts
+
+
+def macro_count(build, name):
+    return ", ".join(f"{number} {master}" for master, number in sorted(macro_counts(build.macros(name)).items()))
+
+
+def rf64_figures(build, name):
+    report = build.signoff[name]
+    timing = build.path(f"{build.level(name)[1]}/timing")
+    setup = worst_path([f"{timing}/func/SS/setup.rpt"])
+    hold = worst_path([f"{timing}/{mode}/{corner}/hold.rpt" for mode in MODES for corner in CORNERS])
+    if abs(setup[0] - report.figure("setup_slack_func_SS_ns")) > 0.0005:
+        raise Missing(f"{timing}/func/SS/setup.rpt: worst path {setup[0]} is not the figure's")
+    if abs(hold[0] - report.figure("hold_slack_ns")) > 0.0005:
+        raise Missing(f"{timing}: worst hold path {hold[0]} is not the figure's")
+    histogram, ends = RF64_MARGINS[name]
+    structures = margin(build, name, histogram)
+    if "heads" not in structures:
+        raise Missing(f"{build.path(histogram)}: no group 'heads'")
+    heads = head_starts(build, name, ends, structures["heads"])
+    layers = [f"M{number}" for number in range(1, 10)]
+    wires = {layer: report.figure(f"wire_length_{layer}_um") for layer in layers}
+    if abs(sum(wires.values()) - report.figure("wire_length_um")) > 1:
+        raise Missing(f"{report.path}: the wire length by layer does not add up to the total")
+    counts = build.hold_cells(name)
+    flops = [chain["flops"] for chain in build.scan(name)["chains"].values()]
+    drops = {rail: report.item("ir", f"drop/{rail}", r"^([\d.]+) %").group(1) for rail in ("VDD", "VSS")}
+    corner = power_run(build, ["fred", RF64[0]])[2]
+    return {
+        "Die (um)": f"{report.figure('die_width_um'):.3f} x {report.figure('die_height_um'):.3f}",
+        "Die area": f"{fixed(report.figure('die_area_um2'), 0)} um2",
+        "Cells from synthesis": count(report.figure("synth_cells")),
+        "Cells, routed": count(report.figure("placed_cells")),
+        "Cell area": f"{fixed(report.figure('cell_area_um2'), 0)} um2",
+        "Macros": macro_count(build, name),
+        "Macro area": f"{fixed(report.figure('macro_area_um2'), 0)} um2",
+        "Utilization at floorplan": build.figures(name, "reports/floorplan.rpt").value(
+            "utilization", r"^([\d.]+) %$").group(1) + "%",
+        "Utilization, routed": f"{fixed(report.figure('utilisation_pct'), 2)}%",
+        "Wire length": f"{count(round(report.figure('wire_length_um')))} um",
+        **{f"on {layer}": f"{count(round(wires[layer]))} um" for layer in layers},
+        "Worst setup, func SS": f"{signed_ps(setup[0])} ps",
+        "Setup path, start": f"``{setup[1]}``",
+        "Setup path, end": f"``{setup[2]}``",
+        **{f"Worst setup of {group}": "over +180 ps" if value == "-" else f"{value} ps"
+           for group, value in structures.items()},
+        **{f"Worst setup of heads from {start}": "none" if slack is None else f"{slack:+.1f} ps" for start, slack in heads.items()},
+        "Worst hold, both modes, all corners": f"{signed_ps(hold[0])} ps",
+        "Hold path, start": f"``{hold[1]}``",
+        "Hold path, end": f"``{hold[2]}``",
+        "Hold cells (HB)": count(counts["total"]),
+        **{f"on {load} pins": count(counts[load]) for load in HOLD_LOADS},
+        "SLVT share, routed": routed_check(build, name).value("SLVT share", r"^([\d.]+) %").group(1) + "%",
+        "Port-register skew, func SS": f"{ps(float(port_skew(build, name, 'func', 'SS', 'clk_core')[0]))} ps",
+        "Clock-pin slew at TT": f"{fixed(report.figure('clock_slew_ps'), 1)} ps",
+        "Mean clock arrival, clk_core": f"{ps(report.figure('clock_arrival_clk_core_func_SS_ns'))} ps",
+        "Mean clock arrival, clk_fabric": f"{ps(report.figure('clock_arrival_clk_fabric_func_SS_ns'))} ps",
+        f"Power at {corner}, workload": f"{fixed(report.figure('power_mw'), 2)} mW",
+        "of it macros": f"{fixed(report.figure('macro_power_mw'), 2)} mW",
+        "of it clock tree": f"{fixed(report.figure('clock_power_mw'), 2)} mW",
+        "of it leakage": f"{fixed(report.figure('leakage_power_mw'), 3)} mW",
+        "Static IR drop, VDD": f"{float(drops['VDD']):.2f}%",
+        "Static IR drop, VSS": f"{float(drops['VSS']):.2f}%",
+        "Scan chains": f"{len(flops)} chains, {min(flops)} to {max(flops)} flops",
+    }
+
+
+def read_activity(path, build, names):
+    """Read and write enables per macro per cycle of each level and memory."""
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split("\t") != ACTIVITY_HEADER:
+        raise Missing(f"{path}: the header is not '{' '.join(ACTIVITY_HEADER)}'")
+    rows = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(ACTIVITY_HEADER):
+            raise Missing(f"{path}: unread line '{line}'")
+        key = (fields[0], fields[1])
+        if key[0] not in names or key[1] not in MEMORIES or key in rows:
+            raise Missing(f"{path}: row '{key[0]} {key[1]}' is unknown or given twice")
+        try:
+            macros, cycles = int(fields[2]), int(fields[3])
+            rates = [float(field) for field in fields[4:]]
+        except ValueError:
+            raise Missing(f"{path}: row '{key[0]} {key[1]}' holds a figure that is not a number") from None
+        if cycles <= 0 or not all(0 <= rate <= 1 for rate in rates) or rates[2] < rates[0] or rates[3] < rates[1]:
+            raise Missing(f"{path}: row '{key[0]} {key[1]}' holds no cycles, a rate outside 0 to 1 "
+                          "or a largest rate under the mean")
+        rows[key] = {"macros": macros, "cycles": cycles, "rates": rates}
+    for name in names:
+        placed = {memory: 0 for memory in MEMORIES}
+        for instance in build.macros(name):
+            placed[macro_memory(instance)[1]] += 1
+        for memory in MEMORIES:
+            if (name, memory) not in rows:
+                raise Missing(f"{path}: no row '{name} {memory}'")
+            if rows[(name, memory)]["macros"] != placed[memory]:
+                raise Missing(f"{path}: row '{name} {memory}' counts {rows[(name, memory)]['macros']} macros, "
+                              f"the final DEF {placed[memory]}")
+    return rows
+
+
+def activity(build, path, names):
+    rows = read_activity(path, build, names)
+    periods = {build.signoff[name].figure("period_clk_core_ns") for name in names}
+    if len(periods) != 1:
+        raise Missing(f"the levels run clk_core at different periods: {sorted(periods)}")
+    body = [[name, memory, str(rows[(name, memory)]["macros"]), count(rows[(name, memory)]["cycles"])]
+            + [f"{rate:.4f}" for rate in rows[(name, memory)]["rates"]]
+            for name in names for memory in MEMORIES]
+    intro = (basis_sentence(build, names) + " The read and write enables of a macro per clk_core cycle on the "
+             "bench's sustained workload are listed below for both levels (macro_activity.tsv), as the mean "
+             "over the macros of each memory and the most of any one macro. With them a chip can put the "
+             "figures of its own memory in place of the fixed one, for each memory of a level: macro power = "
+             "macros x ((reads x E_read + writes x E_write) x f + P_leak), where E_read and E_write are the "
+             "energies of one read and one write of the memory, P_leak is its leakage and f is the frequency "
+             f"of clk_core ({1 / periods.pop():.3f} GHz).")
+    return (intro, "Macro enables per macro per cycle",
+            ["Level", "Memory", "Macros", "Cycles", "Reads", "Writes", "Most reads", "Most writes"], body)
+
+
+def rf64(build, activity_path):
+    base = rf64_figures(build, "fred")
+    level = rf64_figures(build, RF64[0])
+    if list(base) != list(level):
+        raise Missing("the margin reports of fred and fred_rf64 hold other structures")
+
+    # Layers and loads that neither level uses are left out.
+    unused = [figure for figure in base if figure.startswith("on ")
+              and base[figure].split()[0] == "0" and level[figure].split()[0] == "0"]
+    body = [[figure, base[figure], level[figure]] for figure in base if figure not in unused]
+    return [("The layouts of fred and fred_rf64 in RUN are compared below. Setup is read at SS in mode "
+             "func and hold in both modes at every corner, each with the path that limits it, from the "
+             "sign-off (report.json and its timing reports), as are the cell counts and areas, wire "
+             "lengths, power, skew, slew, mean clock arrival of the port registers (func, SS) and IR "
+             "drop. The macros are counted in the final DEF. The worst setup of each structure is that of "
+             "the endpoint histogram of the final DEF on the sign-off's SS parasitics (make tall-margin "
+             "for fred, margin_base.rpt, and make rf64-margin for fred_rf64, margin_grade.rpt). The head "
+             "endpoints are split by the start of their worst path in the endpoint list of the same "
+             "histogram (margin_base_ends.tsv and margin_grade_ends.tsv): the read data of a staging or "
+             "scoreboard macro, the select register of a staging pair, or any other start. The "
+             "utilization at floorplan comes from floorplan.rpt, the SLVT share from "
+             "floorplan_check_routed.rpt, the hold cells from hold_cells.rpt and the chains from "
+             "scan_shift.rpt.",
+             "fred and fred_rf64", ["Figure", "fred", "fred_rf64"], body),
+            activity(build, activity_path, ["fred", RF64[0]])]
+
+
+def release_row(path, text, release, run, commit):
+    """The run and commit of a release in the table of releases."""
+    lines = text.split("\n")
+    try:
+        start = lines.index(".. table:: Releases")
+    except ValueError:
+        raise Missing(f"{path}: no table 'Releases'") from None
+    rules = [index for index in range(start + 1, len(lines)) if re.match(r"^\s+=+( +=+)*\s*$", lines[index])][:3]
+    if len(rules) != 3:
+        raise Missing(f"{path}: the table 'Releases' is not closed")
+    spans = [found.span() for found in re.finditer(r"=+", lines[rules[0]])]
+    for index in range(rules[1] + 1, rules[2]):
+        line = lines[index]
+        if line[spans[0][0]:spans[0][1]].strip() != release:
+            continue
+        for column, value in ((1, run), (2, commit)):
+            if len(value) > spans[column][1] - spans[column][0]:
+                raise Missing(f"{path}: '{value}' is wider than its column of the table 'Releases'")
+        line = line.ljust(spans[2][1])
+        lines[index] = (line[:spans[1][0]] + run.ljust(spans[1][1] - spans[1][0])
+                        + line[spans[1][1]:spans[2][0]] + commit.ljust(spans[2][1] - spans[2][0])
+                        + line[spans[2][1]:]).rstrip()
+        return "\n".join(lines)
+    raise Missing(f"{path}: the table 'Releases' has no row '{release}'")
+
+
+# ============================================================================
 # Documents
 # ============================================================================
 
@@ -440,7 +681,8 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--readme", required=True)
     parser.add_argument("--notes", required=True)
-    tall_option(parser)
+    parser.add_argument("--activity", help="macro enables of both levels on the workload, needed with --rf64 yes")
+    level_options(parser)
     options = parser.parse_args()
 
     if not run_names(options.run, options.commit):
@@ -448,15 +690,24 @@ def main():
         return 1
     writer = Writer(options.run, options.commit, SOURCE)
     with_tall = options.tall == "yes"
+    with_rf64 = options.rf64 == "yes"
+    if with_rf64 and not options.activity:
+        print("release notes: fred_rf64 needs the macro enables of the workload (--activity)")
+        return 1
     try:
-        build = Build(options.build, options.hold or options.build, (TALL,) if with_tall else ())
-        names = NAMES + [TALL[0]] if with_tall else NAMES
+        build = Build(options.build, options.hold or options.build, extra_levels(options))
+        names = NAMES + [level[0] for level in extra_levels(options)]
         readme = rewrite(options.readme, {"targets": writer.block(targets(build, names), blanks=True)}, BEGIN, END)
         blocks = {"grades": writer.block(grade(build)),
                   "release-121": writer.block(release_121(build, options.records))}
         if with_tall:
             blocks["tall"] = writer.block(tall(build))
-        notes = rewrite(options.notes, blocks, BEGIN, END, kept=() if with_tall else ("tall",))
+        if with_rf64:
+            blocks["rf64"] = writer.block(rf64(build, options.activity))
+        kept = tuple(block for block, flag in (("tall", with_tall), ("rf64", with_rf64)) if not flag)
+        notes = rewrite(options.notes, blocks, BEGIN, END, kept=kept)
+        if with_rf64:
+            notes = release_row(options.notes, notes, "1.5", options.run, options.commit)
     except Missing as error:
         print(f"release notes: {error}")
         return 1
@@ -468,7 +719,12 @@ def main():
             handle.write(text)
     for path in (options.readme, options.notes):
         os.replace(path + ".partial", path)
-    left = ", the table of fred_tall left as it was" if not with_tall else ""
+    unread = [level for level, flag in (("fred_tall", with_tall), ("fred_rf64", with_rf64)) if not flag]
+    left = ""
+    if len(unread) == 1:
+        left = f", the table of {unread[0]} left as it was"
+    elif unread:
+        left = f", the tables of {' and '.join(unread)} left as they were"
     print(f"release notes: {len(blocks) + 1} tables of {writer.tag} from {options.build}, {options.readme}, "
           f"{options.notes}{left}")
     return 0

@@ -43,7 +43,7 @@ release 1.2.
 
 The figures of the three levels were generated from this run into the
 integration notes of release 1.2.1, and those of ``fred`` and ``fred_eco``
-stand against release 1.2 in the release notes, section 4. The worst setup
+stand against release 1.2 in the release notes, section 5. The worst setup
 path of every level is the increment of ``u_regs.g_counter[8]``, bit 0 to bit
 31 (+37.2 ps at SS in mode func), where release 1.2 had +69.3 ps on ``fred``.
 Run release-121-causes saw the same counters move from +59.0 to +25.6 ps at

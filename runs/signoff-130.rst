@@ -47,7 +47,7 @@ reference register. No other lever was used. Its setup is limited by the
 credit return input of destination 3 (+6.0 ps at SS, from ``qout3_credit`` to
 ``g_dest[3].u_egress.credit_returned``), and its hold by a spare scan hop
 (+12.2 ps at FF). The comparison with ``fred`` is generated into the
-integration notes, section 10, and the release notes, section 3. Utilization
+integration notes, section 10, and the release notes, section 4. Utilization
 at floorplan is 51.93%, under the level's 55% ceiling, and the grade takes 4
 um2 less design area than ``fred`` (16,502 against 16,506 um2 at the final
 stage), because synthesis for 800 ps gave 847 fewer cells.

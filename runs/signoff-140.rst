@@ -50,7 +50,7 @@ those of the second layout of run tall-signoff.
 its own outline, floorplan, pins and bump map, and signed off with setup
 +68.6 ps at SS, hold +12.3 ps, 2,958 hold cells, 3.1% SLVT cells, a
 port-register skew of 11.6 ps and an IR drop of 0.96%. Its figures against
-``fred``'s are generated into the release notes, section 1, and the
+``fred``'s are generated into the release notes, section 2, and the
 integration notes, section 11. After the sign-off, ``make tall-margin
 tall-row-crossings tall-picture pin-order-tall`` added the inputs of those
 tables and the level's picture and pin-order table to the build, and ``make

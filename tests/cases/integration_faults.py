@@ -19,6 +19,7 @@ CASES = {
     "layout":  ("build", "eco/reports/eco_place.rpt", "no line 'cells added'"),
     "hold":    ("hold", "metal/reports/hold_cells.rpt", "no section 'HB cells by load'"),
     "tall":    ("build", "signoff-tall/report.json", "no check 'ir'"),
+    "rf64":    ("build", "signoff-rf64/report.json", "no check 'macros'"),
 }
 
 
@@ -50,6 +51,10 @@ def broken(case, text):
     if case == "tall":
         report = json.loads(text)
         del report["checks"]["ir"]
+        return json.dumps(report, indent=1)
+    if case == "rf64":
+        report = json.loads(text)
+        del report["checks"]["macros"]
         return json.dumps(report, indent=1)
     raise ValueError(case)
 
