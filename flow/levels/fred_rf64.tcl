@@ -39,6 +39,20 @@ set macro_layout       columns
 set column_gap         1.0
 
 # ============================================================================
+# Timing scenes
+# ============================================================================
+
+# The port budgets count from the register that the sign-off picks, at its
+# late arrival at SS for setup and its early one at FF for hold, chosen
+# among the registers alone without the macros' clock pins. The router's
+# own reading (pin) took the reference's early arrival for output setup,
+# less only the reconvergence credit of the clock path that it shares with
+# the launching register, and read the egress outputs up to 48 ps under the
+# sign-off (run record rf64-port-slack).
+set port_reference        signoff
+set port_reference_macros 0
+
+# ============================================================================
 # Spares
 # ============================================================================
 

@@ -163,3 +163,77 @@ doc/images/rf64_global_route.png: flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_GRADE=fred_rf64 FLOW_DEF=$(RF64_PICTURE_DEF) FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=1000 \
 	  timeout 600 openroad -exit -no_init flow/picture.tcl > $(RF64_ANALYSIS_LOGS)/picture_global_route.log 2>&1 \
 	  || { tail -20 $(RF64_ANALYSIS_LOGS)/picture_global_route.log; exit 1; }
+
+# ============================================================================
+# Port reference
+# ============================================================================
+
+# The registers that the router's reading and the sign-off's pick as the
+# port budgets' reference, with their arrivals, on the routed layout and the
+# effective constraints of the level's own sign-off, which must have run
+REFERENCE_DB      ?= $(RF64_DIR)/layout/10_finish.odb
+REFERENCE_SPEF    ?= $(RF64_DIR)/final/$(TOP).spef
+REFERENCE_SIGNOFF ?= build/signoff-rf64/timing/func
+REFERENCE_REPORT  ?= $(RF64_REPORTS)/port_reference.rpt
+REFERENCE_PORTS   := qout3_data[74] qout1_data[56] qin0_ready tkt_ready
+
+.PHONY: rf64-port-reference rf64-port-reference-fault rf64-port-hold-trace
+
+# $(call port_reference,signoff folder,report,log)
+define port_reference
+	$(call run_layout,flow/rf64/port_reference.tcl,$(REFERENCE_DB),,$(3),FLOW_GRADE=fred_rf64 REFERENCE_SPEF=$(REFERENCE_SPEF) \
+	  REFERENCE_SIGNOFF=$(1) REFERENCE_REPORT=$(2) REFERENCE_PORTS='$(REFERENCE_PORTS)')
+endef
+
+rf64-port-reference:
+	$(call rf64_inputs,$(REFERENCE_DB) $(REFERENCE_SPEF) $(REFERENCE_SIGNOFF)/SS/effective.sdc $(REFERENCE_SIGNOFF)/FF/effective.sdc)
+	$(call port_reference,$(REFERENCE_SIGNOFF),$(REFERENCE_REPORT),$(RF64_ANALYSIS_LOGS)/port_reference.log)
+	@cat $(REFERENCE_REPORT)
+
+# Without the sign-off's effective constraints the report must stop.
+rf64-port-reference-fault:
+	$(call rf64_inputs,$(REFERENCE_DB) $(REFERENCE_SPEF))
+	@mkdir -p $(RF64_ANALYSIS)/fault/reference/SS $(RF64_ANALYSIS)/fault/reference/FF
+	@log=$(RF64_ANALYSIS)/fault/port_reference.log; \
+	if FLOW_IN=$(REFERENCE_DB) FLOW_GRADE=fred_rf64 FLOW_REPORTS=$(RF64_ANALYSIS)/fault REFERENCE_SPEF=$(REFERENCE_SPEF) \
+	    REFERENCE_SIGNOFF=$(RF64_ANALYSIS)/fault/reference REFERENCE_REPORT=$(RF64_ANALYSIS)/fault/port_reference.rpt \
+	    REFERENCE_PORTS='$(REFERENCE_PORTS)' timeout $(LAYOUT_LIMIT) $(LAYOUT) -exit flow/rf64/port_reference.tcl > $$log 2>&1; then \
+	  echo "port reference passed without the sign-off's constraints"; exit 1; \
+	elif ! grep -q "no effective constraints at" $$log; then \
+	  echo "port reference failed, but not on the missing constraints:"; tail -n 3 $$log; exit 1; \
+	else \
+	  echo "port reference stopped without the sign-off's constraints, as it must"; \
+	fi
+
+# ============================================================================
+# Hold cells on the ports
+# ============================================================================
+
+# One stage with a hold repair is run again from the build's database into
+# a scratch folder, under a port reading and macro setting of its own, and
+# port_hold_trace.tcl lists each output port that its hold repair pads with
+# the hold slack that each scene read before it. Under the level's own
+# settings the stage's database equals the build's.
+HOLD_TRACE_STAGE    ?= global_route
+HOLD_TRACE_READING  ?= signoff
+HOLD_TRACE_MACROS   ?= 0
+HOLD_TRACE_DIR      := $(RF64_ANALYSIS)/trace/$(HOLD_TRACE_STAGE)_$(HOLD_TRACE_READING)_$(HOLD_TRACE_MACROS)
+HOLD_TRACE_INPUT_clock_tree   := 6_detail_place
+HOLD_TRACE_INPUT_global_route := 7_clock_tree
+HOLD_TRACE_INPUT_detail_route := 8_global_route
+HOLD_TRACE_OUTPUT_clock_tree   := 7_clock_tree
+HOLD_TRACE_OUTPUT_global_route := 8_global_route
+HOLD_TRACE_OUTPUT_detail_route := 9_detail_route
+
+rf64-port-hold-trace:
+	@test -n "$(HOLD_TRACE_INPUT_$(HOLD_TRACE_STAGE))" || { echo "port hold trace: no stage $(HOLD_TRACE_STAGE)"; exit 1; }
+	$(call rf64_inputs,$(RF64_DIR)/layout/$(HOLD_TRACE_INPUT_$(HOLD_TRACE_STAGE)).odb)
+	@rm -rf $(HOLD_TRACE_DIR) && mkdir -p $(HOLD_TRACE_DIR)
+	@printf 'set port_reference %s\nset port_reference_macros %s\nsource flow/rf64/port_hold_trace.tcl\n' \
+	  $(HOLD_TRACE_READING) $(HOLD_TRACE_MACROS) > $(HOLD_TRACE_DIR)/trial.tcl
+	$(call run_layout,flow/$(HOLD_TRACE_STAGE).tcl,$(RF64_DIR)/layout/$(HOLD_TRACE_INPUT_$(HOLD_TRACE_STAGE)).odb,$(HOLD_TRACE_DIR)/$(HOLD_TRACE_OUTPUT_$(HOLD_TRACE_STAGE)).odb,$(HOLD_TRACE_DIR)/stage.log,FLOW_GRADE=fred_rf64 FLOW_TRIAL=$(HOLD_TRACE_DIR)/trial.tcl PORT_TRACE_REPORT=$(HOLD_TRACE_DIR)/trace.txt FLOW_REPORTS=$(HOLD_TRACE_DIR))
+	@test -s $(HOLD_TRACE_DIR)/trace.txt || { echo "port hold trace: the stage ran no hold repair"; exit 1; }
+	@if cmp -s $(HOLD_TRACE_DIR)/$(HOLD_TRACE_OUTPUT_$(HOLD_TRACE_STAGE)).odb $(RF64_DIR)/layout/$(HOLD_TRACE_OUTPUT_$(HOLD_TRACE_STAGE)).odb; then \
+	  echo "port hold trace: the stage's database equals the build's"; \
+	else echo "port hold trace: the stage's database differs from the build's"; fi
+	@cat $(HOLD_TRACE_DIR)/trace.txt
