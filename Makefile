@@ -256,20 +256,21 @@ ECO_SIGNOFF_CHECKS += eco-equivalence eco-final-check eco-scan-shift eco-bench-4
 .PHONY: signoff-fred signoff-fred_eco signoff-run-fred signoff-run-fred_eco signoff-checks-fred signoff-checks-fred_eco \
         signoff-lane-fred signoff-lane-fred_eco signoff-inputs
 
-# The five runs go in two lanes, so that no more than two run at once: fred
-# then fred_fast, whose frozen start is the routed fred, and fred_eco, then
-# fred_metal, which is made from the routed fred_eco, then fred_tall. Each
-# later run of a lane starts as soon as the one before has ended, beside that
-# level's checks, and the last level's checks close the lane. Every layout
-# is made before the lanes start, so that no two makes build the same file.
+# The six runs go in two lanes, so that no more than two run at once: fred
+# then fred_fast, whose frozen start is the routed fred, then fred_rf64, and
+# fred_eco, then fred_metal, which is made from the routed fred_eco, then
+# fred_tall. Each later run of a lane starts as soon as the one before has
+# ended, beside that level's checks, and the last level's checks close the
+# lane. Every layout is made before the lanes start, so that no two makes
+# build the same file.
 signoff: signoff-inputs
 	$(MAKE) --no-print-directory -j 2 signoff-lane-fred signoff-lane-fred_eco
 
 signoff-inputs: $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/$(TOP).def \
                 $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).def $(METAL_SYNTH)/$(TOP).v eco-sources metal-sources \
-                fast-layout tall-layout $(FRED_ABSTRACT)
+                fast-layout tall-layout rf64-layout $(RF64_VIEW) $(FRED_ABSTRACT)
 
-SIGNOFF_LANE_fred     := fred fred_fast
+SIGNOFF_LANE_fred     := fred fred_fast fred_rf64
 SIGNOFF_LANE_fred_eco := fred_eco fred_metal fred_tall
 
 signoff-lane-fred signoff-lane-fred_eco: signoff-lane-%:

@@ -77,13 +77,27 @@ doc/images/rf64_routed.png: build/rf64/final/$(TOP).def flow/picture.tcl
 	  || { tail -20 build/rf64/logs/picture_routed.log; exit 1; }
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: handoff-fred_rf64
+
+ifeq ($(GRADE),fred_rf64)
+fred_rf64_FACTS ?= $(SIGNOFF_DIR)/timing/$(HANDOFF_MAIN_MODE)
+$(eval $(call handoff_level,fred_rf64,$(LAYOUT_DIR)/10_finish.odb,$(FINAL_DIR)/$(TOP)))
+else
+handoff-fred_rf64: $(RF64_VIEW)
+	$(RF64) handoff-fred_rf64
+endif
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole sign-off of the level, then the project's own checks on its
 # routed layout
-RF64_SIGNOFF_CHECKS := rf64-final-check rf64-scan-shift rf64-bench-4state rf64-hold-report rf64-port-slack \
-                       rf64-bump-map
+RF64_SIGNOFF_CHECKS := rf64-final-check rf64-scan-shift rf64-bench-4state rf64-hold-report handoff-fred_rf64 \
+                       rf64-port-slack rf64-bump-map macro-activity
 
 RF64_SCAN_LIBS := $(shell FLOW_GRADE=fred_rf64 tclsh flow/kit_files.tcl slow_libs macro_lib 2>/dev/null)
 RF64_TB_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_rf64.json"))["files"]))' 2>/dev/null)
