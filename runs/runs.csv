@@ -68,3 +68,4 @@ signoff-140 (fred_fast),sign-off at 71d6dd9,6.0,0.0,12.2,0,0,16502,,signoff-140.
 signoff-140 (fred_tall),sign-off at 71d6dd9,68.6,0.0,12.3,0,0,16518,,signoff-140.rst
 rf64-first-route,global route of fred_rf64 at e35ff16,22.6,0.0,10.0,0,not routed,19778,,rf64-first-route.rst
 rf64-first-signoff,sign-off of fred_rf64 at e35ff16,30.7,0.0,12.2,0,0,19821,,rf64-first-signoff.rst
+rf64-port-slack,sign-off of fred_rf64 (second layout) at aa7c4e0,48.5,0.0,12.2,0,0,19847,,rf64-port-slack.rst

@@ -88,19 +88,19 @@ fred_rf64,bench_random_quads_per_cycle,1.976
 fred_rf64,bench_shared_slot_quads_per_cycle,1.057
 fred_rf64,bench_window_end_ns,27532.6
 fred_rf64,bench_window_start_ns,3361.1
-fred_rf64,cell_area_um2,11095.6
+fred_rf64,cell_area_um2,11121.4
 fred_rf64,core_area_um2,35798.7
 fred_rf64,die_area_um2,37497.4
 fred_rf64,excepted_endpoints,202
 fred_rf64,exceptions,11
-fred_rf64,hold_slack_ns,0.012159
+fred_rf64,hold_slack_ns,0.012156
 fred_rf64,max_delays_ns,0.889
 fred_rf64,period_ns,0.889
-fred_rf64,power_mw,82.1672
-fred_rf64,setup_slack_ns,0.030714
+fred_rf64,power_mw,82.0319
+fred_rf64,setup_slack_ns,0.048492
 fred_rf64,synth_cells,58837
 fred_rf64,timed_endpoints,78683
-fred_rf64,wire_length_um,683177
+fred_rf64,wire_length_um,684173
 fred_tall,bench_cycles,35524
 fred_tall,bench_idle_latency_cycles,7
 fred_tall,bench_quads_per_cycle,3.861
