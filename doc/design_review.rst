@@ -364,9 +364,9 @@ The findings on release 1.4 and their cover are listed below.
    ==== ========= ================================================ ============================================= ==============================================
 
 The findings on the plan of the derivative built from 64-word register
-files, level ``fred_rf64``, and their cover are listed below. The
-derivative's closure and release are still to come, so its cover is that
-of its first routed layout.
+files, level ``fred_rf64``, and their cover are listed below. The cover
+named is that of the first routed layout. The released layout passed the
+same checks in run signoff-150.
 
 .. table:: Findings of the plan of release 1.5 and their cover
 
@@ -397,4 +397,29 @@ of its first routed layout.
                   30 um from the north group, over the 25 um       (``flow/rf64/spare_sites.tcl``).              derivative, and the fault case ``middle``, in
                   reach.                                                                                         which the channel groups are lifted into the
                                                                                                                  north band and 13 cells lie farther than 25 um
+   ==== ========= ================================================ ============================================= ==============================================
+
+The findings on the first routed layout of ``fred_rf64`` and their cover
+are listed below.
+
+.. table:: Findings of the first layout of fred_rf64 and their cover
+
+   ==== ========= ================================================ ============================================= ==============================================
+   ID   Severity  Failing case                                     Fix                                           Covered by
+   ==== ========= ================================================ ============================================= ==============================================
+   N1   major     The flow read 2,220 output paths of the          The cause was found. The router's reading     Run record rf64-port-slack (picks, arrivals,
+                  derivative up to 47.7 ps under the sign-off,     took the reference register's early arrival   the traced stages, the second layout at global
+                  where ``fred``'s reading is 12 to 32 ps low, and at SS less only the credit of the tree that   route) and the port slack check of the
+                  six hold cells on destination 1's egress         it shares with the launching register. The    released layout in run signoff-150 (36,156
+                  outputs had no traced cause.                     level now picks the reference as the sign-off port paths, largest gap 0.6 ps, limit
+                                                                   does, without the macros' clock pins, and was 2.0 ps)
+                                                                   rebuilt from the clock tree. The six cells
+                                                                   met their margin and are gone. The AHB
+                                                                   outputs take 60, as in ``fred_tall``.
+   N2   minor     The power comparison counts every 64-word macro  The release and integration notes state the   Release notes, section 1 (table of ``fred``
+                  at the specification's 1.5 mW of full activity,  basis of the macro power beside the figure    against ``fred_rf64`` and the enables of run
+                  so the table shows about 26 mW for the smaller   and list the read and write enables per macro signoff-150) and ``make macro-activity``,
+                  memories that no measurement gave.               per cycle of both levels on the sustained     which checks that each pair of 64-word macros
+                                                                   workload, staging and scoreboard apart. IR    carries the enables of its 128-word macro
+                                                                   stays at 1.5 mW a macro.
    ==== ========= ================================================ ============================================= ==============================================

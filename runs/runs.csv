@@ -69,3 +69,9 @@ signoff-140 (fred_tall),sign-off at 71d6dd9,68.6,0.0,12.3,0,0,16518,,signoff-140
 rf64-first-route,global route of fred_rf64 at e35ff16,22.6,0.0,10.0,0,not routed,19778,,rf64-first-route.rst
 rf64-first-signoff,sign-off of fred_rf64 at e35ff16,30.7,0.0,12.2,0,0,19821,,rf64-first-signoff.rst
 rf64-port-slack,sign-off of fred_rf64 (second layout) at aa7c4e0,48.5,0.0,12.2,0,0,19847,,rf64-port-slack.rst
+signoff-150 (fred),sign-off at 0c47192,37.2,0.0,12.2,0,0,16506,,signoff-150.rst
+signoff-150 (fred_eco),sign-off at 0c47192,37.2,0.0,9.9,0,0,16566,0,signoff-150.rst
+signoff-150 (fred_metal),sign-off at 0c47192,37.2,0.0,9.9,0,0,16566,0,signoff-150.rst
+signoff-150 (fred_fast),sign-off at 0c47192,6.0,0.0,12.2,0,0,16502,,signoff-150.rst
+signoff-150 (fred_tall),sign-off at 0c47192,68.6,0.0,12.3,0,0,16518,,signoff-150.rst
+signoff-150 (fred_rf64),sign-off at 0c47192,48.5,0.0,12.2,0,0,19847,,signoff-150.rst
