@@ -86,8 +86,10 @@ arrival is 1.7 ps under that of the sign-off's pick. Left out, the pick is
 register as the sign-off does, at SS for the late arrival and at FF for the
 early one, among the registers alone, and the output delays become plain
 delays less that arrival. ``fred`` and ``fred_fast`` keep the readings they
-were released with. The reading enters at the clock tree stage, so the
-second layout was built again from there through finish.
+were released with. The reading enters at the clock tree stage. Since the
+level's settings file changed, make ran every stage again. Synthesis
+through detailed placement gave byte-identical results, and the layout
+differs from the clock tree on.
 
 4 Second layout at global route
 ===============================
@@ -213,7 +215,8 @@ rf64-figures`` and go into the release notes with the release run.
 =============
 
 * The second layout was built in the development build, not from a clean
-  checkout. The release run does that.
+  checkout. Run signoff-150 later built it from a clean checkout of 0c47192
+  with a byte-identical final DEF and netlist.
 * Why the hold repair pads ends that meet its margin was not found, here
   or in the other two levels.
 * Ties near the mean are not removed. A later layout whose picks differ by
