@@ -68,7 +68,8 @@ bench: $(TB_BIN)
 	printf 'all runs %.2f s\n' "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
 	exit $$status
 
-# Four-state run: no control output may be unknown once reset has acted
+# Four-state run: no control output may be unknown once reset has acted,
+# and the run ends with BENCH PASS like the two-state runs
 bench-4state: $(TB_LIST)
 	@log=$(TB_LOGS)/4state.log; \
 	timeout $(TB_RUN_LIMIT) $(call SIM_4STATE,$(TB_TOP),$(TB_LIST),1,+$(TB_4STATE_RUN) +period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
@@ -78,7 +79,9 @@ bench-4state: $(TB_LIST)
 	echo "four-state $(TB_4STATE_RUN): exit $$code, $$unknown unknown control outputs, $$others other errors"; \
 	if ! grep -q '^SUMMARY' $$log || grep -q 'run stopped' $$log || [ $$code -ne 0 ]; then \
 	  echo "four-state run did not finish"; tail -5 $$log; exit 1; fi; \
-	if [ $$unknown -ne 0 ]; then grep '^ERROR.* unknown' $$log | head -10; exit 1; fi
+	if [ $$unknown -ne 0 ]; then grep '^ERROR.* unknown' $$log | head -10; exit 1; fi; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	if [ $$others -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then grep '^ERROR' $$log | head -10; echo "four-state run ended $$last"; exit 1; fi
 
 # Reset runs with the design started from random register contents
 bench-reset-random: $(TB_LIST)
