@@ -100,8 +100,9 @@ cover are listed below. Runs named ``eco-...`` are the ECO runs in runs/.
                   lands some cycles after its address phase.       window that can contain a write carries at
                                                                    most the larger limit. Both rules are in the
                                                                    datasheet (section 13.2), with the reach of a
-                                                                   write as the design gives it (5 to 8 edges;
-                                                                   the plan's 11 to 15 was too late).
+                                                                   write as the design gives it (datasheet,
+                                                                   section 8; the plan's 11 to 15 edges was too
+                                                                   late).
    E5   minor     The THROTTLE flops lie level with the bridge,    New flops go in only after a clk_core flop    Scan shift through all 16 chains of the ECO
                   whose clk_fabric flops close one chain behind    whose chain successor is a clk_core flop.     netlist, floorplan check of the ECO layout
                   the lockup latch. A clk_core flop stitched there                                               (16 chains, 877 to 904 flops)

@@ -62,6 +62,9 @@ the capturing edge (inputs) or after the launching edge (outputs).
    ``scan_out``            out    16      east     both         830 ps (scan)
    ======================= ====== ======= ======== ============ ================
 
+The two clocks may run at any frequencies up to those listed, in any ratio.
+The cycle counts of sections 7, 8, 10 and 13 hold at the listed frequencies.
+
 Every ``ready`` output and every ``valid`` output comes straight from a
 register. ``scan_en`` must be low in functional operation.
 
@@ -90,7 +93,8 @@ each credit k cycles after the flit, the loop is k + 3 cycles, and 8 credits
 sustain one flit per cycle for k up to 5. The counter saturates at 8, and a
 return beyond 8 is ignored and counted in CREDIT_ERRORS.
 
-``qout{d}_data`` holds the last flit while ``qout{d}_valid`` is low.
+``qout{d}_data`` holds the last flit while ``qout{d}_valid`` is low, through a
+core reset too.
 
 4 Formats
 =========
@@ -203,34 +207,47 @@ table says "free", either order is correct and a testbench must accept both.
    Ticket insert and marker retire on one slot  Both take effect. The new ticket goes into the
    in one cycle                                 lane after the last ticket before the retire, and
                                                 the count is unchanged.
-   Ticket for a slot that holds four tickets    The ticket waits until a marker of that slot is
-                                                released, and it is inserted in a later cycle.
-                                                Every ticket behind it waits too (the ticket
-                                                stream is in order).
+   Ticket for a slot that holds four tickets    The ticket waits in the board of its destination
+                                                until a marker of that slot is released, and it
+                                                is inserted in a later cycle. Tickets for other
+                                                destinations pass it. The next ticket for the
+                                                same destination waits in the ticket pipeline,
+                                                and every ticket behind that one waits too.
    Ticket arriving close to its run's first     A ticket is inserted at the third clk_core edge
    record                                       after its transfer at the earliest. A record
                                                 that reaches an idle queue head is looked up at
                                                 the fifth edge after its own transfer. It leaves
                                                 7 cycles after its own transfer, or 4 cycles
-                                                after its ticket's if that is later. When the insert
-                                                falls on the lookup's edge (ticket transferred 2
-                                                cycles after the record), the lookup is repeated
-                                                and the record leaves one cycle later.
+                                                after its ticket's if that is later. When the
+                                                insert falls on the lookup's edge (ticket
+                                                transferred 2 cycles after the record), the
+                                                lookup is repeated and the record leaves one
+                                                cycle later. A record whose slot is looked up
+                                                for another queue of its destination as it
+                                                reaches its head buffer takes that copy and can
+                                                leave 6 cycles after its transfer.
    Records of several queues of one             One scoreboard lookup runs per destination and
    destination that need a lookup at once       cycle, so the later ones wait a cycle each. Their
                                                 release times are then free, their order is not.
-   Credit returned in the cycle of a send       Both count. The count never exceeds 8.
+   Credit returned in the cycle of a send       Both count, for a return in the cycle in which
+                                                the flit is on ``qout{d}`` or in the cycle
+                                                before. A return made two cycles before the
+                                                flit, while the port holds 8 credits, reaches
+                                                the counter at the edge of the send and is
+                                                beyond 8. The count never exceeds 8.
    Counter read while it counts                 The read returns the count of every event up to
-                                                two clk_core cycles before the cycle in which
-                                                the bridge performs the access. Counters change
-                                                two edges after their event.
+                                                two clk_core cycles before the cycle of the
+                                                access (section 8). Counters change two edges
+                                                after their event.
    CLEAR written while counters count           Every counter is zero after the write. Events
-                                                from the cycle of the access onward count.
+                                                from the cycle of the access (section 8) onward
+                                                count.
    Table write while CTRL.ENABLE is set, or     ERROR. The table keeps its contents.
    while STATUS.IDLE is clear
    CTRL write that changes ENABLE or a source   Allowed. ``ready`` follows one edge after the
    enable                                       write, so one more transfer can be taken at the
-                                                edge of a write that clears an enable.
+                                                edge at which a write that clears an enable
+                                                takes effect (section 8).
    AHB access while rst_core_n is asserted      ERROR, with no effect, except within 8
                                                 clk_fabric cycles after either edge of the
                                                 reset. See section 10.
@@ -251,11 +268,21 @@ ERROR and no effect:
 * ``haddr[1:0]`` other than 0.
 
 IDLE and BUSY are no transfer. Every other transfer is passed to the core
-domain. ``hreadyout`` stays low until the core answers, which takes 6 to 8
-clk_fabric cycles. The answer is OKAY, or ERROR for the cases of section 9.
-ERROR takes the usual two cycles (``hresp`` high with ``hreadyout`` low, then
-both high). ``hwdata`` is taken in the data phase. ``hrdata`` is valid in the
-last cycle of a read and holds its value until the next read completes.
+domain. ``hreadyout`` stays low until the core answers. Counted from the edge
+of the address phase to the edge at which the transfer completes, an OKAY takes
+6 to 8 clk_fabric cycles and an ERROR from the core one more. A transfer
+addressed at the edge at which the transfer to the core before it completes, or
+at the next edge, takes up to 10 cycles (11 for ERROR), because the handshake
+of the transfer before must first return to idle. The core performs the access
+at one clk_core edge, 5 to 8 edges after the address phase, or up to 10 edges
+for such a transfer, and a write takes effect at that edge. The clk_core cycle
+that ends at that edge is the cycle of the access, from which sections 7 and
+14.2 time counter reads, CLEAR and the enables. The answer is OKAY, or ERROR
+for the cases of section 9. ERROR takes the usual two cycles (``hresp`` high
+with ``hreadyout`` low, then both high). ``hwdata`` is taken in the data phase.
+``hrdata`` is valid in the last cycle of a read and holds its value until the
+next read completes with OKAY. A read answered ERROR leaves ``hrdata``
+unchanged.
 
 9 Registers
 ===========
@@ -282,7 +309,7 @@ All registers are 32 bits wide and live in the core domain. Offsets are on
    0x08C + 16d    CREDIT_WAIT_d RO      0            cycles waiting for a credit
    0x0C0 + 4s     RECORDS_s     RO      0            records accepted on ``qin{s}``
    0x0D0          TICKETS       RO      0            tickets accepted
-   0x0D4          TICKET_STALLS RO      0            cycles a ticket waits for its scoreboard
+   0x0D4          TICKET_STALLS RO      0            cycles a ticket waits for a busy board
    0x0E0 + 4d     CREDIT_ERRORS RO      0            credit returns beyond 8 on ``qout{d}``
    ============== ============= ======= ============ ===============================================
 
@@ -342,8 +369,12 @@ holds a record whose sequence is not the oldest ticket of its slot (or the
 slot holds no ticket). Cycles in which a head still waits for its copy do not
 count. It waits for
 a credit in a cycle in which it sends nothing and a head could leave but the
-port holds no credit. TICKET_STALLS counts the cycles in which the ticket
-pipeline holds a ticket that its destination cannot take.
+port holds no credit.
+
+TICKET_STALLS counts the cycles in which the ticket pipeline holds a ticket
+whose board is busy, with the ticket that it took in the cycle before or with a
+ticket that waits for a full slot. A ticket that waits in its board is not
+counted.
 
 10 Resets
 =========
@@ -469,9 +500,9 @@ these aligned windows.
    on ``qout{d}`` (16 when LIMIT_d is 0).
 2. A window that can contain a THROTTLE write carries at most the larger of
    the old and the new LIMIT_d quad flits (any number when either is 0).
-   THROTTLE takes a write 5 to 8 clk_core edges after its address phase, as
-   the phases of the two clocks fall, so the window of a write cannot be told
-   exactly from the control port.
+   THROTTLE takes a write at the clk_core edge at which the core performs the
+   access (section 8), so the window of a write cannot be told exactly from
+   the control port.
 
 Fewer quads leave where the backlog, the credits or the tickets run short, and
 a released marker takes a cycle without counting.
@@ -553,16 +584,16 @@ counts therefore sets the flag at edge n + 2. Once set, the flag stays set
 through further errors until CLEAR is written with 1 or the core is reset. At
 every clk_core edge the flag is 1 exactly when at least one CREDIT_ERRORS_d
 holds a value other than 0, as long as no counter has wrapped. A read of
-STATUS sees every error up to two clk_core cycles before the cycle in which the
-bridge performs the access, as a counter read does (section 7).
+STATUS sees every error up to two clk_core cycles before the cycle of the
+access (section 8), as a counter read does (section 7).
 
 A CTRL write with CLEAR set clears the flag at the same edge as the counters,
 and the flag follows the counters' rule of section 7: errors from the cycle of
-the access onward count. An error in the cycle in which the bridge performs the
-write therefore leaves CREDIT_ERROR set after the write, and an error in the
-cycle before is cleared with the counters. At the pin, a return sampled at the
-edge that begins the cycle of the access sets the flag again, and one sampled
-an edge earlier does not.
+the access onward count. An error in the cycle of the access therefore leaves
+CREDIT_ERROR set after the write, and an error in the cycle before is cleared
+with the counters. At the pin, a return sampled at the edge that begins the
+cycle of the access sets the flag again, and one sampled an edge earlier does
+not.
 
 14.3 Resets
 -----------
