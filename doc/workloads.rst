@@ -2,13 +2,17 @@
 Sherman-FRED workloads
 ======================
 
-Two workloads measure the throughput of the block. The sustained workload is
+Three workloads measure the throughput of the block. The sustained workload is
 the throughput target of the specification (at least 3.6 egress quads per
 cycle) and holds every source busy on tiles spread over the four dies. The
-random workload mixes small primitives, aliasing slots, source stalls and
-slow adapters, and reports its figure without a target. Both are defined
-here so that the testbench and the throughput model produce the same
-traffic (the throughput model ignores the payload).
+throttled workload is the sustained workload under the release throttle of
+``fred_eco`` and ``fred_metal``. The random workload mixes small primitives,
+aliasing slots, source stalls and slow adapters, and reports its figure without
+a target. The testbench and the throughput model run the sustained workload
+with the same records and timing; the throughput model ignores the payload, and
+the testbench draws its own (section 1.3). The testbench alone runs the
+throttled workload, and the throughput model alone runs the random workload;
+the testbench's own random run draws other traffic and is not this workload.
 
 1 Common rules
 ==============
@@ -42,6 +46,13 @@ draw and the attribute handle is bits 30:0 of the third. A marker carries its
 tile and sequence, and its quad position, coverage, depth and attribute
 handle are zero.
 
+The testbench does not follow this payload rule. It draws the coverage and
+depth of every record, and the quad position of every marker, from one
+generator of its own, and gives each record the next attribute handle, so its
+markers carry payload, which the block passes through unchanged (interface
+datasheet, section 4). The payload changes no timing, and the throughput model
+ignores it.
+
 1.4 Interfaces
 --------------
 
@@ -50,8 +61,14 @@ record holds ``qin{s}_valid`` high with that record until the transfer, and
 offers its next record in the cycle after. The ticket source offers its next
 ticket in every cycle, so it waits only while ``tkt_ready`` is low. An adapter
 that sees ``qout{d}_valid`` high in cycle c returns that credit by holding
-``qout{d}_credit`` high in cycle c + T, with T given by the workload. Every
-destination is enabled.
+``qout{d}_credit`` high in cycle c + T, with T given by the workload. An
+adapter returns at most one credit per cycle, and a return due in a cycle that
+already holds one moves to the next free cycle. Every destination is enabled.
+
+The throughput model departs from two of these rules. A source that stalls
+transfers nothing in the stalled cycles, not even a record that it offered
+before the stall and that was not yet taken, and credit returns due in one
+cycle all count in that cycle.
 
 2 Sustained workload
 ====================
@@ -94,11 +111,39 @@ The timing of the sources and adapters is as follows.
    Interface              Behaviour
    ====================== ==================================================
    Sources 0, 2, 3        offer a record in every cycle from cycle 0
-   Source 1               the same, except that ``qin1_valid`` is low in
-                          cycles 6000 to 6699
+   Source 1               the same, except that source 1 offers no new
+                          record in cycles 6000 to 6699
    Ticket source          offers a ticket in every cycle from cycle 0
    Adapters               T = 4 for every flit
    ====================== ==================================================
+
+2.1 Throttled workload
+----------------------
+
+The throttled workload is the sustained workload, as the testbench runs it in
+its throttle test (``test=throttle``) of ``fred_eco`` and ``fred_metal``, with
+the changes below.
+
+* Every run has 128 quads and its marker, so the workload holds 65,536
+  quads.
+* The primitives carry the sequences 100 to 107 in place of 0 to 7, with
+  sources, tiles and ticket order unchanged.
+* Source 1 does not stall: every source offers a record in every cycle.
+* THROTTLE is written to 0x08080808 (LIMIT_d = 8 at every destination) before
+  the first record, and the write has completed on the control port before
+  any record or ticket is offered.
+
+The test runs two other throttle cases first and waits until their records have
+left, without a reset in between, so the windows of the interface datasheet
+(section 13.2) count from the core reset at the start of the test. The adapters
+return every credit with T = 4, as in the sustained workload.
+
+The figure ``throttled_quads_per_cycle`` takes c10 and c90 as in section 4,
+with Q = 65,536. It is the number of quads sent on the four ports together in
+the whole windows from the window after the one that holds c10 to the window
+before the one that holds c90, divided by 16 for each such window. The
+testbench requires a figure of 1.9 to 2.0, the throttle's limit of 8 quads per
+window at four destinations less 5%.
 
 3 Random workload
 =================
@@ -122,7 +167,7 @@ No further primitive is built once 2,000 runs exist, so the last batch can
 hold fewer than four. The tiles of the aliasing set all belong to
 destination 0 and share its slot 0, at 64 and at 128 resident tiles alike.
 At 64 resident tiles the screen itself also holds pairs that share a slot
-(tile_y and tile_y + 9 in the same column).
+(tile_y and tile_y XOR 9 in the same column).
 
 .. table:: Aliasing set
 
@@ -150,8 +195,8 @@ from generators of their own, as given below.
                           cycle from 0, for sources 0 to 3 in turn, a source
                           that is not in a burst draws draw(50), and a 0
                           starts a burst of 1 + draw(10) cycles that begins
-                          in that cycle. ``qin{s}_valid`` is low during a
-                          burst. About 10% of cycles are stalled.
+                          in that cycle. A source offers no new record
+                          during a burst. About 10% of cycles are stalled.
    Ticket source          offers a ticket in every cycle from cycle 0
    Adapter d              a generator seeded 0x2545F492 + d. Its flits
                           (quads and markers) take T = 1 + draw(12) each, in
