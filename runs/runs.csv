@@ -75,3 +75,9 @@ signoff-150 (fred_metal),sign-off at 0c47192,37.2,0.0,9.9,0,0,16566,0,signoff-15
 signoff-150 (fred_fast),sign-off at 0c47192,6.0,0.0,12.2,0,0,16502,,signoff-150.rst
 signoff-150 (fred_tall),sign-off at 0c47192,68.6,0.0,12.3,0,0,16518,,signoff-150.rst
 signoff-150 (fred_rf64),sign-off at 0c47192,48.5,0.0,12.2,0,0,19847,,signoff-150.rst
+signoff-151 (fred),sign-off at c607a2e,37.2,0.0,12.2,0,0,16506,,signoff-151.rst
+signoff-151 (fred_eco),sign-off at c607a2e,37.2,0.0,9.9,0,0,16566,0,signoff-151.rst
+signoff-151 (fred_metal),sign-off at c607a2e,37.2,0.0,9.9,0,0,16566,0,signoff-151.rst
+signoff-151 (fred_fast),sign-off at c607a2e,6.0,0.0,12.2,0,0,16502,,signoff-151.rst
+signoff-151 (fred_tall),sign-off at c607a2e,68.6,0.0,12.3,0,0,16518,,signoff-151.rst
+signoff-151 (fred_rf64),sign-off at c607a2e,48.5,0.0,12.2,0,0,19847,,signoff-151.rst
