@@ -244,10 +244,10 @@ table says "free", either order is correct and a testbench must accept both.
                                                 count.
    Table write while CTRL.ENABLE is set, or     ERROR. The table keeps its contents.
    while STATUS.IDLE is clear
-   CTRL write that changes ENABLE or a source   Allowed. ``ready`` follows one edge after the
-   enable                                       write, so one more transfer can be taken at the
-                                                edge at which a write that clears an enable
-                                                takes effect (section 8).
+   CTRL write that changes ENABLE or a source   Allowed. ``ready`` changes at the edge after
+   enable                                       the one at which the write takes effect
+                                                (section 8), so a write that clears an enable
+                                                can let one more transfer through at that edge.
    AHB access while rst_core_n is asserted      ERROR, with no effect, except within 8
                                                 clk_fabric cycles after either edge of the
                                                 reset. See section 10.

@@ -9,10 +9,11 @@ throttled workload is the sustained workload under the release throttle of
 ``fred_eco`` and ``fred_metal``. The random workload mixes small primitives,
 aliasing slots, source stalls and slow adapters, and reports its figure without
 a target. The testbench and the throughput model run the sustained workload
-with the same records and timing; the throughput model ignores the payload, and
-the testbench draws its own (section 1.3). The testbench alone runs the
-throttled workload, and the throughput model alone runs the random workload;
-the testbench's own random run draws other traffic and is not this workload.
+with the same records, and with the same timing apart from the departures of
+section 1.4; the throughput model ignores the payload, and the testbench draws
+its own (section 1.3). The testbench alone runs the throttled workload, and the
+throughput model alone runs the random workload; the testbench's own random run
+draws other traffic and is not this workload.
 
 1 Common rules
 ==============
